@@ -382,7 +382,9 @@ flop and joins one of 16 chains of equal length within one flop, stitched
 in placement order after global placement. A chain visits the clock-gate
 subtrees one after another in placement order and each subtree's flops in
 placement order, so it enters each subtree once, and a lockup latch stands
-wherever it passes from one subtree to another or between clocks. The reset
+wherever it passes from one subtree to another or between clocks. The latch
+takes the clock of the subtree that the chain leaves and is placed beside
+that subtree's last flop, so that it joins the subtree's leaf clusters. The reset
 synchronizer flops and every ``tck`` flop stay off the chains, because they
 are reset asynchronously and ASAP7 has no scan flop with an asynchronous
 reset. The TAP is tested through its own instructions.

@@ -291,7 +291,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         if {$previous ne "" && [dict get $subtree_of $previous] ne [dict get $subtree_of $inst]} {
             set name scan_lockup_${chain}_[incr count]
             set latch [odb::dbInst_create $block $latch_master $name]
-            place_between $latch [location $previous] [location $inst]
+            # beside the flop whose clock it takes, so that it joins that
+            # subtree's leaf clusters; placed midway, it lay up to 100 um from
+            # its own gate and was the tree's latest sink (R12)
+            place_between $latch [location $previous] [location $previous]
             [$latch findITerm D] connect $net
             [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
             set net [odb::dbNet_create $block ${name}_q]
