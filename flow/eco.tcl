@@ -9,7 +9,9 @@ foreach corner {ss ff} {
     }
     read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
 }
-read_db $build/9_final.odb
+set input [expr {[info exists ::env(TPS_ECO_INPUT)] ? $::env(TPS_ECO_INPUT) : "9_final"}]
+set output [expr {[info exists ::env(TPS_ECO_OUTPUT)] ? $::env(TPS_ECO_OUTPUT) : "10_eco"}]
+read_db $build/$input.odb
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 source $platform/setRC.tcl
@@ -29,10 +31,31 @@ proc slack_line {corner} {
 # Its parasitics are read back rather than extracted again, since extraction
 # drops the router's patches from the database that is written later.
 foreach corner {ss ff} {
-    read_spef -corner $corner $build/9_final.spef
+    read_spef -corner $corner $build/$input.spef
 }
 foreach corner {ss ff} {
     puts "routed, [slack_line $corner]"
+}
+
+# a later round
+# It mends what the previous round's routing broke, since the repair times
+# the nets that it routes again on their old wires (R15 missed hold at FF by
+# 1.9 ps on such a net). With no negative slack it passes its input on.
+set worst [tcl::mathfunc::min {*}[lmap corner {ss ff} {
+    tcl::mathfunc::min [sta::worst_slack_scene $corner max] [sta::worst_slack_scene $corner min]
+}]]
+if {$input ne "9_final" && $worst >= 0} {
+    foreach suffix {odb def v spef} {
+        file copy -force $build/$input.$suffix $build/$output.$suffix
+    }
+    set report [open $build/reports/$output.rpt w]
+    puts $report "$output, extracted parasitics, clock propagated, 0 cells changed, $input passed on"
+    foreach corner {ss ff} {
+        puts $report [slack_line $corner]
+    }
+    close $report
+    puts "eco: no negative slack, $input passed on as $output"
+    exit
 }
 
 # repair
@@ -114,7 +137,7 @@ dict for {name net} $touched {
     }
 }
 puts "eco: $changed cells new, resized or moved, [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/${output}_congestion.rpt
 
 # detailed route
 # The first ECO on the new tree stopped with DRT-1231 (a pin without an access
@@ -122,7 +145,7 @@ global_route -end_incremental -congestion_report_file $build/reports/10_eco_cong
 # goes and the router routes the whole block again from the global routes,
 # which took about as long as the routing stage.
 set_thread_count [expr {[info exists ::env(TPS_ROUTE_THREADS)] ? $::env(TPS_ROUTE_THREADS) : 4}]
-if {[catch {detailed_route -output_drc $build/reports/10_eco_drc.rpt -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $build/reports/${output}_drc.rpt -verbose 1} message]} {
     if {![string match *DRT-1231* $message]} {
         error $message
     }
@@ -134,7 +157,7 @@ if {[catch {detailed_route -output_drc $build/reports/10_eco_drc.rpt -verbose 1}
         }
     }
     puts "eco: detailed route stopped ($message), all $cleared signal wires routed again"
-    detailed_route -output_drc $build/reports/10_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $build/reports/${output}_drc.rpt -verbose 1
 }
 set_thread_count 4
 
@@ -142,19 +165,19 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
-write_db $build/10_eco.odb
-write_def $build/10_eco.def
-write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $build/10_eco.v
+write_db $build/$output.odb
+write_def $build/$output.def
+write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $build/$output.v
 
 # extracted timing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/10_eco.spef
+write_spef $build/$output.spef
 foreach corner {ss ff} {
-    read_spef -corner $corner $build/10_eco.spef
+    read_spef -corner $corner $build/$output.spef
 }
-set report [open $build/reports/10_eco.rpt w]
-puts $report "10_eco, extracted parasitics, clock propagated, $changed cells changed"
+set report [open $build/reports/$output.rpt w]
+puts $report "$output, extracted parasitics, clock propagated, $changed cells changed"
 foreach corner {ss ff} {
     puts $report [slack_line $corner]
 }

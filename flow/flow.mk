@@ -91,8 +91,12 @@ $(TPS_BUILD)/9_final.odb: $(TPS_BUILD)/7_cts.odb $(STAMPS)/route.sha256
 
 # the last timing repair on the routed database, with its parasitics, as an
 # ECO that routes only the nets it touches; the hand-off starts from here
-$(TPS_BUILD)/10_eco.odb: $(TPS_BUILD)/9_final.odb $(STAMPS)/eco.sha256
-	TPS_ROUTE_THREADS=8 $(TPS_OPENROAD) $(TPS_BUILD)/logs/10_eco.log flow/eco.tcl
+# A second round mends any slack that the first round's routing broke.
+$(TPS_BUILD)/10_eco_1.odb: $(TPS_BUILD)/9_final.odb $(STAMPS)/eco.sha256
+	TPS_ROUTE_THREADS=8 TPS_ECO_OUTPUT=10_eco_1 $(TPS_OPENROAD) $(TPS_BUILD)/logs/10_eco_1.log flow/eco.tcl
+
+$(TPS_BUILD)/10_eco.odb: $(TPS_BUILD)/10_eco_1.odb $(STAMPS)/eco.sha256
+	TPS_ROUTE_THREADS=8 TPS_ECO_INPUT=10_eco_1 $(TPS_OPENROAD) $(TPS_BUILD)/logs/10_eco.log flow/eco.tcl
 
 # CHECK_STAGE=6_stitch or 7_cts checks an earlier database
 CHECK_STAGE ?= 10_eco

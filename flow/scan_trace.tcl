@@ -1,6 +1,6 @@
 # A chain runs from scan_in[i] through the SI pins of SDFH flops (out on QN) and
-# the D pins of DLLx1 lockup latches (out on Q), buffers and inverters between,
-# to scan_out[i].
+# the D pins of DLL lockup latches (out on Q), buffers and inverters between,
+# to scan_out[i]. Stitching places DLLx1 latches, and repair may size them up.
 proc scan_sinks {net} {
     set found {}
     set pending [list $net]
@@ -25,7 +25,7 @@ proc scan_sinks {net} {
             set pin [[$iterm getMTerm] getName]
             if {[string match SDFH* $master] && $pin eq "SI"} {
                 lappend found flop $inst
-            } elseif {[string match DLLx1_* $master] && $pin eq "D"} {
+            } elseif {[string match DLLx*_ASAP7_* $master] && $pin eq "D"} {
                 lappend found latch $inst
             } elseif {[regexp {^(BUF|INV|HB)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
                 lappend pending [[$inst findITerm Y] getNet]
