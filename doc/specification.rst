@@ -425,3 +425,11 @@ RTL freeze
 The RTL is frozen at commit a9f48db, the RTL of the first routed runs. A
 later change to ``rtl/`` needs a reason from a report, a review finding or a
 failing test, given in its commit message and in a run record.
+
+Release
+-------
+
+Release 1.0 is the database that ``make signoff`` built in run R16, at
+commit 7be5699. The sign-off command gave SIGNOFF PASS on it, every own
+check passed, ``signoff run --release`` passed on the same build, and the
+hand-off package was built from it.

@@ -20,6 +20,9 @@ R10  7066798  clock tree   +5.8   0.0     -16.0  -         -    -         branch
 R11  7066798  route trial  +3.7   0.0     -5.5   0         0    16,074    IR passes; far lockup latch sets 355.8 ps
 R12  a19501a  sign-off     +6.9   0.0     +5.1   0         0    15,975    26 checks pass; DRC on the trunk's 2W rule
 R13  0285dad  DRC trial    -      -       -      -         0    -         single-width trunk rule passes DRC, 333.6 ps
+R14  5194264  routing      -12.4  -22.8   -9.2   0         0    -         stopped in the ECO; far latch still latest
+R15  de90c42  sign-off     +7.7   0.0     -1.9   0         0    15,970    26 checks pass, DRC too; 315.3 ps; ECO hold
+R16  7be5699  sign-off     +7.7   0.0     +4.8   0         0    15,971    SIGNOFF PASS, 27 checks; release 1.0
 ===  =======  ===========  =====  ======  =====  ========  ===  ========  ===========================================
 
 Areas are the synthesized cell area with the macros (R01) and the design
@@ -31,9 +34,12 @@ the flow's own extracted figures after the ECO on R07's database; R09 and
 R12 again the sign-off command's. R10 gives the tree stage's figures
 (placement parasitics), R11 the flow's extracted figures of the routed
 database before the ECO stage, and its DRC column the router's count. R13
-is a trial of the trunk rule on a copy of R12's database.
+is a trial of the trunk rule on a copy of R12's database. R14 gives the
+flow's extracted figures of its routed database, before the ECO stage in
+which it was stopped. R15 and R16 give the sign-off command's figures again;
+R16 is R15's clone moved to 7be5699 before the ECO stage.
 ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote
-in R12.
+in R16.
 
 Function checks
 ---------------

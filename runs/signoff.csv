@@ -2,17 +2,17 @@ name,figure,value
 tps,bench_cycles,4758
 tps,bench_lanes,4
 tps,bench_quads_per_kcycle,500
-tps,cell_area_um2,8159.93
+tps,cell_area_um2,8155.89
 tps,core_area_um2,28964
 tps,die_area_um2,30485
 tps,excepted_endpoints,4646
 tps,exceptions,20
-tps,hold_slack_ns,0.005142
+tps,hold_slack_ns,0.00482
 tps,max_delays_ns,11.111
 tps,period_ns,1.111
-tps,power_mw,71.746
-tps,setup_slack_ns,0.006927
+tps,power_mw,71.5791
+tps,setup_slack_ns,0.00768
 tps,synth_cells,54497
 tps,throughput_ratio,1000
 tps,timed_endpoints,105626
-tps,wire_length_um,394522
+tps,wire_length_um,393644
