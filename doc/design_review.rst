@@ -101,3 +101,27 @@ H1   medium    The hand-off SDCs sourced a helper of the       The hand-off writ
                sign-off command, which a top-level tool        with the references resolved to numbers, and
                cannot read.                                    a fresh timing session reads each one.
 ===  ========  ==============================================  ================================================  ============================================
+
+Findings of the release 1.0 review
+----------------------------------
+
+Release 1.0 (run R16) was read against the requirements and the limits after
+sign-off. Each finding below was fixed for release 1.1 and is covered by the
+run named in the last column.
+
+===  ========  ==============================================  ================================================  ============================================
+id   severity  failing case                                    fix                                               test or run
+===  ========  ==============================================  ================================================  ============================================
+F1   medium    The IDCODE manufacturer field is 11'h000,       Version, part number and manufacturer are         bench ``test=tap`` and the netlist TAP
+               which is no JEP106 code, and nothing said       parameters of ``tps``. The TAP register map and   simulation with the unchanged value, R17
+               which IDCODE fields the GPU owner supplies.     the integration notes mark the placeholders.
+F2   low       The clock tree's gate stage took 74.8 ps at     The stage budget is split again with its reason   clock report of R17
+               SS against its 50 ps budget, made up only by    in the specification's clock tree section. The
+               the shorter stages above it.                    reserve stays 20 ps.
+F3   low       The tree stage reported the trunk rule as       The message gives minimum width and double        tree stage log of R17
+               double width and spacing, where the rule        spacing.
+               keeps the minimum width.
+F4   medium    Sign-off DRC draws 66 of the 330 windows, and   Further draws with their own seeds on the         DRC draws of R17, in the R17 run record
+               only two draws were run on release 1.0.         release GDS, with the count of distinct windows
+                                                               covered and those never drawn.
+===  ========  ==============================================  ================================================  ============================================

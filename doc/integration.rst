@@ -179,10 +179,25 @@ is launch-off-capture at the functional clock, with ``scan_en`` low for the
 at-speed pulses. The chain order and lockup latch locations, traced from the
 routed database, are in the hand-off package that ``make handoff`` builds.
 
-The memory test is run through the TAP. Its IDCODE is 32'h1A5C5001, with
-version 1, part number 16'hA5C5 and a manufacturer field of 11'h000. The four
-copies in the GPU return the same IDCODE. The register map and the test
-sequence are in the TAP register map chapter.
+The memory test is run through the TAP. Its IDCODE is 32'h1A5C5001, and the
+four copies in the GPU return the same IDCODE. Bit 0 is fixed at 1 and the
+other fields are parameters of ``tps``.
+
+=======================  =========  ========  ====================================
+parameter                bits       default   field
+=======================  =========  ========  ====================================
+``IDCODE_VERSION``       [31:28]    4'd1      version, the count of metal respins,
+                                              1 for this release
+``IDCODE_PART``          [27:12]    16'hA5C5  part number, a placeholder
+``IDCODE_MANUFACTURER``  [11:1]     11'h000   manufacturer, a placeholder and not
+                                              a JEP106 code
+=======================  =========  ========  ====================================
+
+The GPU owner supplies the part number and the manufacturer code through
+``IDCODE_PART`` and ``IDCODE_MANUFACTURER``. The netlist and layout of this
+release are built with the defaults, so other values take effect only in a
+block synthesized with them. The register map and the test sequence are in the
+TAP register map chapter.
 
 The tester must keep to the following timing, on which the test-mode
 constraints rest.

@@ -233,8 +233,8 @@ SRAM read   218 ps clock to output, 240 ps with the derate, then one bank
 ports       input budgets of 400 to 580 ps and output budgets of 420 to
             550 ps leave 500 to 690 ps inside the block, enough only for a
             register at the edge
-clock       insertion at most 350 ps from the pin: 230 ps to the region
-            taps, 100 ps below them, 20 ps in reserve; skew at most 80 ps;
+clock       insertion at most 350 ps from the pin: 202 ps to the region
+            taps, 128 ps below them, 20 ps in reserve; skew at most 80 ps;
             port registers within 5% of the period of the mean arrival
 threshold   SLVT at most 25% of cells; LVT for flops and clock buffers
 IR drop     3% at 1.25 times the sustained full-rate power, so 2.4% at the
@@ -310,19 +310,26 @@ The budget of the latest path at SS is the following.
 stage                       budget    contents
 ==========================  ========  ==========================================
 pin and root buffer         40 ps     port wire and the root buffer
-trunk to the split          70 ps     spine buffers and the wire to the hub
-split to the region buffer  100 ps    branch driver, branch wire, region buffer
-region net                  20 ps     region buffer to the gate or tap
-gate                        50 ps     clock gate or tap buffer and its wire
+trunk to the split          57 ps     spine buffers and the wire to the hub
+split to the region buffer  95 ps     branch driver, branch wire, region buffer
+region net                  10 ps     region buffer to the gate or tap
+gate                        78 ps     clock gate or tap buffer and its wire
 leaf                        50 ps     leaf buffer and its wire
 pads                        0 ps      balance buffers on the latest path
 reserve                     20 ps
 total                       350 ps
 ==========================  ========  ==========================================
 
-The first four stages are the 230 ps from pin to region tap, which is
-0.68 ps/um over the longest route, and the next three the 100 ps below the
-tap. The clock report prints each stage's measured delay for the latest
+The first four stages are the 202 ps from pin to region tap, 0.60 ps/um
+over the longest route, and the next three the 128 ps below the tap. The
+first plan gave 230 ps above the taps and 100 ps below them. In release 1.0
+the gate stage of the latest path took 74.8 ps against 50 ps, although each
+gate is already sized by its load and takes its largest size (``ICGx5``)
+above six leaves. Its output wire has to reach leaf buffers spread over its
+whole subtree, because a subtree's flops are placed by their logic and not
+by their gate. The trunk and the region nets came in under their plan (0.57
+ps/um against 0.68), so 28 ps moved from the stages above the taps to the
+gate, and the reserve stays 20 ps. The clock report prints each stage's measured delay for the latest
 path at SS and FF, and the delay and ps/um of every trunk segment.
 
 The tree is balanced on parasitics from global routing, because the trunk and
@@ -391,6 +398,72 @@ reset. The TAP is tested through its own instructions.
 
 The memory test is described in the TAP register map chapter.
 
+Spare cells
+-----------
+
+The block carries 45 clusters of spare cells, so that a logic fix found
+after the masks are made can be wired in the metal layers alone. Each cluster
+holds the same 16 LVT cells.
+
+===============  =====  ======================================================
+cell             count  typical use in a fix
+===============  =====  ======================================================
+``INVx1``        2      a polarity, or an inverted enable
+``NAND2x1``      2      a two-input term of a condition
+``NOR2x1``       2      a two-input term of a condition
+``AO21x1``       1      an added term in a sum of products
+``AO22x1``       1      a two-way select, as a mux of two data bits
+``OA21x2``       1      a condition that gates an existing term
+``OA22x2``       1      a select with inverted sense, or a gated pair
+``BUFx2``        1      a repeater for a long fix wire
+``BUFx4``        1      a repeater for a fix wire with several loads
+``DFFHQNx1``     1      an added register without reset (a pipeline or
+                        state bit)
+``DFFASRHQNx1``  1      an added register with an asynchronous clear, like
+                        the TAP's registers
+``TIELOx1``      1      the cluster's low tie net
+``TIEHIx1``      1      the cluster's high tie net
+===============  =====  ======================================================
+
+The mix follows the fixes that this block is most likely to need: a missing
+term in an interlock or an enable, a wrong constant (an IDCODE field or a
+reset value), and an added state or pipeline bit. The AND-OR and OR-AND
+gates make a mux or a gated term in one cell. A register with a synchronous
+reset, which every ``clk`` register uses, is built from the plain flop and
+a NOR2 or AO gate.
+
+Clusters stand on a grid of 21.6 um over the core, 10 sites across and 6
+high. A site that falls on a macro or its halo moves to the nearest row when
+one lies within half the pitch (10.8 um), and is dropped otherwise, which
+leaves 45 of the 60 sites. Each cell of a cluster goes to the free site
+nearest its cluster's site, so a cluster forms a small group over a few
+rows. The farthest point of any standard-cell row then lies 22 um from a
+cluster, and the floorplan check holds it to 24 um. An ECO's wire to a
+spare is so kept shorter than the 36 um that a leaf clock buffer reaches, so
+a spare flop joined to the nearest leaf net stays within the reach for which
+the tree was built. The 720 cells take 82.7 um2, 1.3% of the 56,701 cells
+of release 1.0, and raise the utilization at the floorplan from 53.4% to
+53.7%. The outline is set before they are added, from the synthesized
+netlist alone, and stays 213.84 x 142.56 um.
+
+The spares are placed by the floorplan stage, after the taps and the tie
+cells of the logic, as fixed and ``dont_touch`` instances, so that
+placement, every repair, the clock tree, routing, both ECO rounds and fill
+leave them where they are. Every input is tied to its cluster's tie cells
+over routed nets (``spare_NN_low`` and ``spare_NN_high``), so an ECO frees a
+pin by cutting its tie wire in metal. Outputs are open. The flops' clear and
+set pins are tied high, and their clocks are on ``clk``, because a register
+without a clock fails the timer's setup check in every mode. The clock tree
+therefore balances the 90 spare flops like any other sink, on the nearest
+leaf net, which costs 90 clock pins among the tree's 9,841 sinks and their
+share of the clock power. A spare flop put to use needs no new clock wire,
+and one that must move to ``tck`` is cut from its leaf in metal. Spare
+flops stay off the scan chains, because a chain through an unused flop would
+shift through a register that the functional logic never reads, and the
+chains keep their lengths of 602 and 603 flops. A spare flop that an ECO puts
+to use is therefore not scanned. The hand-off package lists every spare
+cell with its master, location, cluster and state.
+
 Verification
 ------------
 
@@ -424,7 +497,11 @@ RTL freeze
 
 The RTL is frozen at commit a9f48db, the RTL of the first routed runs. A
 later change to ``rtl/`` needs a reason from a report, a review finding or a
-failing test, given in its commit message and in a run record.
+failing test, given in its commit message and in a run record. The one
+change since is finding F1 of the release 1.0 review: the IDCODE's version,
+part number and manufacturer fields became parameters of ``tps`` for release
+1.1, with their values unchanged, and the synthesized netlist of the TAP is
+the same.
 
 Release
 -------

@@ -34,16 +34,23 @@ code                           register      length
 Registers
 ---------
 
-IDCODE is read only and captures 32'h1A5C5001.
+IDCODE is read only and captures 32'h1A5C5001 with the default parameters of
+``tps``.
 
-===========  ===================  ===========
-bits         field                value
-===========  ===================  ===========
-``[31:28]``  version              4'h1
-``[27:12]``  part number          16'hA5C5
-``[11:1]``   manufacturer         11'h000
-``[0]``      fixed                1
-===========  ===================  ===========
+===========  ==================================  ===========
+bits         field                               value
+===========  ==================================  ===========
+``[31:28]``  version (IDCODE_VERSION)            4'h1
+``[27:12]``  part number (IDCODE_PART)           16'hA5C5
+``[11:1]``   manufacturer (IDCODE_MANUFACTURER)  11'h000
+``[0]``      fixed                               1
+===========  ==================================  ===========
+
+The version counts the metal respins of the block and is 1 for this release.
+The part number and the manufacturer field are placeholders, and 11'h000 is
+not a JEP106 code. The GPU owner supplies both through the parameters
+``IDCODE_PART`` and ``IDCODE_MANUFACTURER`` of ``tps``, which passes them to
+the TAP.
 
 TEST_MODE holds the memory test controls. Capture-DR loads its current value
 and Update-DR writes it.

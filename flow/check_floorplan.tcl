@@ -62,8 +62,8 @@ foreach inst [[[$scan_db getChip] getBlock] getInsts] {
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {100.0 * $area / $core_area}]
 set problems {}
-if {abs($utilization - 54.0) > 1.0} {
-    lappend problems [format "%.1f%% where 54%% is planned" $utilization]
+if {$utilization > 54.0 || $utilization < 53.0} {
+    lappend problems [format "%.1f%% where 53%% to 54%% is planned" $utilization]
 }
 verdict utilization $problems [format "%.1f%% of %.0f um2 (cells at scan size and macros)" $utilization $core_area]
 
@@ -250,7 +250,7 @@ if {[$block getMaxRoutingLayer] > $top} {
 }
 verdict layers $problems "signal pins and routes on M7 or below"
 
-# scan: every clk-domain flop but the reset synchronizer is a scan flop
+# scan: every clk-domain flop but the reset synchronizer and the spares is a scan flop
 set problems {}
 set scan_flops {}
 foreach register [all_registers -clock [get_clocks clk]] {
@@ -258,11 +258,81 @@ foreach register [all_registers -clock [get_clocks clk]] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
         lappend scan_flops $inst
-    } elseif {![[$inst getMaster] isBlock] && ![string match u_reset_sync.* [$inst getName]] && ![string match DLL* $master]} {
+    } elseif {![[$inst getMaster] isBlock] && ![string match u_reset_sync.* [$inst getName]] && ![string match DLL* $master] &&
+        ![string match spare_* [$inst getName]]} {
         lappend problems "[$inst getName] is $master"
     }
 }
 verdict scan $problems "[llength $scan_flops] clk-domain flops are SDFH"
+
+# spare cells: whole clusters, fixed, supplied, tied and open, within reach of every row
+set problems {}
+set clusters {}
+set centres {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_(\S+)$} [$inst getName] -> cluster function]} {
+        continue
+    }
+    dict lappend clusters $cluster $function
+    set box [$inst getBBox]
+    dict lappend centres $cluster [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    if {[$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch]} {
+        lappend problems "[$inst getName] is [$inst getPlacementStatus][expr {[$inst isDoNotTouch] ? "" : ", not dont_touch"}]"
+    }
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        set net [$iterm getNet]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            if {$net eq "NULL"} {
+                lappend problems "[$inst getName]/[$mterm getName] has no supply"
+            }
+            continue
+        }
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [string match tie* $function]} {
+            continue
+        }
+        if {[$mterm getName] eq "CLK"} {
+            if {$net ne [[$block findBTerm clk] getNet] && ($net eq "NULL" || ![string match clock_* [$net getName]])} {
+                lappend problems "[$inst getName]/CLK is not on the clock"
+            }
+        } elseif {[$mterm getIoType] eq "INPUT" && ($net eq "NULL" || ![regexp "^spare_${cluster}_(low|high)\$" [$net getName]])} {
+            lappend problems "[$inst getName]/[$mterm getName] is not tied in its cluster"
+        } elseif {[$mterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
+            lappend problems "[$inst getName]/[$mterm getName] drives [$net getName]"
+        }
+    }
+}
+set mix [lsort {ao21 ao22 buf2 buf4 flop flop_reset inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oa21 oa22 tiehi tielo}]
+dict for {cluster functions} $clusters {
+    if {[lsort $functions] ne $mix} {
+        lappend problems "cluster $cluster holds [lsort $functions]"
+    }
+}
+set farthest 0.0
+set points [lmap {cluster list} $centres {
+    list [expr {[tcl::mathop::+ {*}[lmap point $list {lindex $point 0}]] / [llength $list]}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $list {lindex $point 1}]] / [llength $list]}]
+}]
+foreach row [$block getRows] {
+    lassign [box_um [$row getBBox]] x0 y0 x1 y1
+    set y [expr {($y0 + $y1) / 2}]
+    for {set x $x0} {$x <= $x1} {set x [expr {$x + 1.0}]} {
+        set nearest inf
+        foreach point $points {
+            set nearest [expr {min($nearest, abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]))}]
+        }
+        set farthest [expr {max($farthest, $nearest)}]
+    }
+}
+set spare_reach 24.0
+if {[dict size $clusters] < 40} {
+    lappend problems "[dict size $clusters] clusters where at least 40 are planned"
+}
+if {$farthest > $spare_reach} {
+    lappend problems [format "a row point lies %.1f um from the nearest cluster" $farthest]
+}
+verdict spares $problems [format "%d clusters of 16 cells, farthest row point %.1f um from a cluster centre, limit %.0f um" \
+    [dict size $clusters] $farthest $spare_reach]
 
 # chains from scan_in[i] to scan_out[i], through buffers and lockup latches
 proc next_stage {net {depth 0}} {

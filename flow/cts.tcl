@@ -155,8 +155,8 @@ proc along {x0 y0 x1 y1 share} {
 # From the pin the spine climbs to a hub amid the region centres, where one
 # branch driver for each region sits, and each driver has its own wire to its
 # region buffer. No long star hangs on one driver, and a branch can be delayed
-# alone. Segments stay under 150 um: on M6 and M7 at double width a buffer
-# costs more than the wire it drives over that length. The trunk buffers are
+# alone. Segments stay under 150 um: on M6 and M7 a buffer costs more than
+# the wire it drives over that length. The trunk buffers are
 # SLVT, about 15% faster than LVT at SS and too few to count against the SLVT
 # share.
 set segment [expr {150.0 * $dbu}]
@@ -387,7 +387,7 @@ foreach net [$block getNets] {
         incr trunk
     }
 }
-puts "clock trunk: $trunk nets under double width and spacing"
+puts "clock trunk: $trunk nets at minimum width and double spacing"
 
 # SRAM clocks
 # Each macro gets a buffer of its own beside its clock pin, on the region net

@@ -129,4 +129,8 @@ place_pins -hor_layers M4 -ver_layers M5
 repair_tie_fanout [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 
+source flow/spare_cells.tcl
+puts [format "floorplan: utilization %.1f%% with the spare cells" \
+    [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_width / $core_height}]]
+
 write_db $build/2_floorplan.odb

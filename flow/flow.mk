@@ -22,7 +22,7 @@ export TPS_DONT_USE
 # redoes nothing.
 STAMPS = $(TPS_BUILD)/stamps
 STAMP_synth = $(TPS_RTL) flow/config.mk $(TPS_SDC)
-STAMP_floorplan = flow/floorplan.tcl $(TPS_COMMON)
+STAMP_floorplan = flow/floorplan.tcl flow/spare_cells.tcl $(TPS_COMMON)
 STAMP_pdn = flow/pdn.tcl $(TPS_COMMON)
 STAMP_scan = flow/scan_swap.tcl $(TPS_COMMON)
 STAMP_place = flow/place.tcl flow/pin_sides.tcl $(TPS_COMMON)

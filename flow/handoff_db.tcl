@@ -124,3 +124,54 @@ foreach line $lines {
 }
 close $report
 puts "handoff: 16 chains, $flop_total flops, $latch_total lockup latches"
+
+# spare cells
+# A spare is free while every input sits on its cluster's tie nets and its
+# output is open.
+set spares {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_(\S+)$} [$inst getName] -> cluster function]} {
+        lappend spares [list $cluster $function $inst]
+    }
+}
+if {![llength $spares]} {
+    error "no spare cells in $input"
+}
+set free 0
+set lines {}
+foreach spare [lsort -index 0 [lsort -index 1 $spares]] {
+    lassign $spare cluster function inst
+    set state [expr {[string match tie* $function] ? "tie" : "free"}]
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        set net [$iterm getNet]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || $state eq "tie"} {
+            continue
+        }
+        if {[$mterm getName] eq "CLK"} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT" && ($net eq "NULL" || ![regexp "^spare_${cluster}_(low|high)\$" [$net getName]])} {
+            set state used
+        } elseif {[$mterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
+            set state used
+        }
+    }
+    if {$state eq "free"} {
+        incr free
+    }
+    lappend lines [format "%7s  %-24s %-24s %s  %-4s  %s" $cluster [$inst getName] [[$inst getMaster] getName] \
+        [centre $inst] [$inst getOrient] $state]
+}
+set clusters [llength [lsort -unique [lmap spare $spares {lindex $spare 0}]]]
+set report [open $package/spare_cells.txt w]
+puts $report "tps spare cells of $input: [llength $spares] cells in $clusters clusters, $free spare gates and flops free"
+puts $report "Inputs are tied to the cluster's tie cells (nets spare_NN_low and spare_NN_high), flop clocks are on clk and outputs are open."
+puts $report "A used spare is one that an ECO has connected. Locations are cell centres in um from the lower left corner."
+puts $report ""
+puts $report [format "%7s  %-24s %-24s %9s %9s  %-4s  %s" cluster name master x_um y_um orient state]
+foreach line $lines {
+    puts $report $line
+}
+close $report
+puts "handoff: [llength $spares] spare cells in $clusters clusters, $free free"

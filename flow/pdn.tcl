@@ -6,6 +6,15 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# spare cells untouchable from here on
+# global_connect skips dont_touch instances, so the mark waits until their
+# supplies are connected.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # rails and straps
 # Each pair puts VSS half a pitch from VDD. M5 straps every 5.4 um keep every
 # rail segment beside a macro within a few um of a via stack; at 10.8 um a

@@ -78,11 +78,24 @@ def main():
     tables = simple_tables(text)
     problems = []
 
-    def localparam(name):
-        match = re.search(rf"localparam\s+(?:\[[^\]]*\]\s*)?{name}\s*=\s*([^;]+);", rtl)
+    # a parameter counts with its default, and a concatenation with its parts
+    def constant(name):
+        match = re.search(rf"\b(?:localparam|parameter)\s+(?:\[[^\]]*\]\s*)?{name}\s*=\s*(\{{[^}}]*\}}|[^;,\n]+)", rtl)
         if not match:
-            raise SystemExit(f"no localparam {name} in {arguments.rtl}")
-        return verilog_number(match.group(1))[1]
+            raise SystemExit(f"no localparam or parameter {name} in {arguments.rtl}")
+        value = match.group(1).strip()
+        parts = re.fullmatch(r"\{(.*)\}", value)
+        if not parts:
+            return verilog_number(value)
+        width = number = 0
+        for part in parts.group(1).split(","):
+            part_width, part_number = verilog_number(part) if "'" in part else constant(part.strip())
+            width += part_width
+            number = number << part_width | part_number
+        return width, number
+
+    def localparam(name):
+        return constant(name)[1]
 
     # instructions
     instructions = table(tables, ["code", "register", "length"])

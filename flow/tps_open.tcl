@@ -15,12 +15,16 @@ set_dont_use $::env(TPS_DONT_USE)
 
 # clk-domain flops that become scan flops, with their SDFH master
 # DFFHQN and SDFH share the QN output, so the swap keeps every polarity. The
-# reset synchronizer and the TAP are left out by their clear pins and tck.
+# reset synchronizer and the TAP are left out by their clear pins and tck,
+# the spare flops by name.
 proc scan_candidates {} {
     set found {}
     foreach register [all_registers -clock [get_clocks clk] -edge_triggered] {
         set inst [sta::sta_to_db_inst $register]
         set master [[$inst getMaster] getName]
+        if {[string match spare_* [$inst getName]]} {
+            continue
+        }
         if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master -> drive vt]} {
             lappend found $inst [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
         }

@@ -1,5 +1,8 @@
 module tps #(
-    parameter LANES = 4
+    parameter LANES = 4,
+    parameter [3:0]  IDCODE_VERSION = 4'd1,
+    parameter [15:0] IDCODE_PART = 16'hA5C5,
+    parameter [10:0] IDCODE_MANUFACTURER = 11'h000
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -444,7 +447,11 @@ module tps #(
         .error_flag    (error_flag)
     );
 
-    tps_tap u_tap (
+    tps_tap #(
+        .IDCODE_VERSION      (IDCODE_VERSION),
+        .IDCODE_PART         (IDCODE_PART),
+        .IDCODE_MANUFACTURER (IDCODE_MANUFACTURER)
+    ) u_tap (
         .tck            (tck),
         .trst_n         (trst_n),
         .tms            (tms),

@@ -1,4 +1,8 @@
-module tps_tap (
+module tps_tap #(
+    parameter [3:0]  IDCODE_VERSION = 4'd1,
+    parameter [15:0] IDCODE_PART = 16'hA5C5,
+    parameter [10:0] IDCODE_MANUFACTURER = 11'h000
+) (
     input  wire        tck,
     input  wire        trst_n,
     input  wire        tms,
@@ -37,7 +41,7 @@ module tps_tap (
     localparam RESULT = 4'b0011;
     localparam STATUS = 4'b0100;
 
-    localparam IDCODE_VALUE = 32'h1A5C5001;
+    localparam [31:0] IDCODE_VALUE = {IDCODE_VERSION, IDCODE_PART, IDCODE_MANUFACTURER, 1'b1};
     localparam [11:0] TEST_MODE_RESET = 12'hFFE;
 
     reg  [3:0]  state;

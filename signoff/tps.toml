@@ -1,15 +1,20 @@
 include = "signoff/tps.limits.toml"
-design = "design.json"
+design = "$source/design.json"
 patience = 4
 
 # the database to judge; an earlier stage for trials of a single check
+# A variant built apart from the release gives its own source, build and
+# final stage.
 [vars]
-stage = "10_eco"
+source = "."
+build = "build/tps"
+final = "10_eco"
+stage = "$final"
 
 [files]
-synth = "build/tps/1_synth.v"
-odb = "build/tps/$stage.odb"
-gds = "build/tps/10_eco.gds"
+synth = "$build/1_synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/$final.gds"
 
 [[mode]]
 name = "func"

@@ -16,6 +16,12 @@ coefficient SRAMs on the south edge, the clock pin at the south-west corner).
 
 ## Status
 
+Release 1.1 is being built. It adds 45 clusters of spare cells for
+metal-only ECOs (the specification's spare cells section), makes the IDCODE
+fields parameters of `tps` with unchanged values, and splits the clock
+tree's stage budget again. No full run of it has finished yet, so the
+figures below are still those of release 1.0.
+
 The block is signed off, and this is release 1.0. Run R16 (`make signoff`
 in a clean clone, see below) gave SIGNOFF PASS with 27 checks passed in all
 five modes at SS, TT and FF: slack, electrical, clocks, IR,
