@@ -166,6 +166,16 @@ set pin_y [expr {[$pin_box yMax] + 2.0 * $dbu}]
 set hub_x [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 0}]] / $region_count}]
 set hub_y [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 1}]] / $region_count}]
 
+# The spare flops are clock sinks like the others, so their dont_touch is
+# lifted while their clock pins move to the leaves.
+set spare_flops {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        lappend spare_flops $inst
+    }
+}
 set clock_sinks [$clock_net getITerms]
 foreach iterm $clock_sinks {
     $iterm disconnect
@@ -515,6 +525,10 @@ set latency [leaf_latency]
 set latest [lindex [lsort -real -decreasing -stride 2 -index 1 $latency] 0]
 puts [format "balanced: leaf means %.1f to %.1f ps (latest %s)" [tcl::mathfunc::min {*}[dict values $latency]] \
     [tcl::mathfunc::max {*}[dict values $latency]] $latest]
+
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+}
 
 # constraints again, now against the tree
 set ::clock_tree_built 1
