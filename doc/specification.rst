@@ -464,6 +464,57 @@ chains keep their lengths of 602 and 603 flops. A spare flop that an ECO puts
 to use is therefore not scanned. The hand-off package lists every spare
 cell with its master, location, cluster and state.
 
+Metal-only changes
+------------------
+
+A fix after the masks are made is written as a list of edits and applied to
+the routed database by the metal-only stage (``make metal-eco``, in
+``flow/metal_eco.tcl``). The list names pins and nets: ``spare L F`` takes a
+free spare of function F under the label L, ``connect I/P T`` joins pin P of
+instance I (or of a label) to the net T or to the net on another pin,
+``disconnect I/P`` cuts a pin from its net, and ``net N`` makes a new net.
+An edit list was chosen over a netlist difference because a fix in metal is
+a few cuts and joins at named pins: the list reads like the fix itself, it
+names the existing cells by their netlist names and the spares only by
+function, and it needs no second netlist whose numbered nets and buffers
+differ from the routed database's at every point that repair touched. The
+synthesized net numbers change from one build to the next, so an edit
+reaches such a net through a pin on it.
+
+Each label takes the free spare of its function nearest the centroid of the
+cells that its edits join it to, so a fix stays within a cluster's reach of
+the logic it changes. A spare is free while every input is on its cluster's
+tie nets and its output is open. A spare input leaves its tie net when it is
+connected, and any other pin must be disconnected before it is connected
+again, so no edit replaces a driver by accident. The stage lifts
+``dont_touch`` on the pins and nets that it edits and sets it again, destroys
+the wires of the touched nets alone, routes them again by an incremental
+global route and a detailed route, and stops on any routing violation. No
+cell is added, removed, resized or moved, and the placement is checked
+unchanged before the database, its DEF, netlist, SPEF and GDS are written.
+
+A result is metal-only when it holds the same instances, masters, locations
+and orientations as its base, and its GDS is unchanged on every base layer.
+For ASAP7 the base layers are those that the masks below the first metal
+make: the well (1), fin (2), gate (7), gate cut (10), active (11), the N and
+P selects (12, 13), SDT (88), the threshold-voltage layers (97, 98, 110) and
+the SRAM marker (99), and in the middle of line the gate and source-drain
+contacts LIG (16) and LISD (17) and the via V0 (18, with its label layer 29),
+which joins them to M1. These carry the transistors and their local wiring,
+so a change on any of them is a new base. The cell outlines (100) and the
+die area (235) are checked with them, since they follow the placement. M1
+to M9 and V1 to V9 are the metal layers that a respin may redraw, but the
+shapes inside each standard cell, its own M1 pins and rails among them,
+belong to the cell and so to the base: the check compares every cell of the
+file on every layer, and the placed cells' own M1, M2 and V1 shapes flat
+over the block, apart from the wiring of the top cell and its vias.
+
+``flow/check_metal_only.sh`` makes both comparisons, on the databases and on
+the GDS, and fails unless each part runs to its summary line with no failed
+item. ``tests/metal_only/run.sh`` makes two results that no metal-only
+change may give, one with a spare inverter moved by one site and one with a
+new inverter placed beside it, and passes only if the check fails on both.
+
 Verification
 ------------
 

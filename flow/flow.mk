@@ -165,3 +165,7 @@ place-picture: $(TPS_BUILD)/5_place.odb
 final-picture: $(TPS_BUILD)/10_eco.odb
 	TPS_STAGE=10_eco QT_QPA_PLATFORM=offscreen $(TPS_OPENROAD) $(TPS_BUILD)/logs/final_picture.log flow/picture.tcl
 	klayout -b -rd source=$(TPS_BUILD)/reports/10_eco.png -rd target=runs/tps_final.png -r flow/shrink_picture.py
+
+# metal-only ECO stage and the trial variant that uses it
+include flow/metal_eco.mk
+include flow/trial.mk
