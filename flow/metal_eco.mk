@@ -15,7 +15,7 @@ FORCE:
 
 # spare and tie cells rewired in metal on the routed database
 $(TPS_ECO_BUILD)/11_metal.odb: $(TPS_BUILD)/10_eco.odb $(TPS_ECO_BUILD)/metal.sha256
-	TPS_ECO_BUILD=$(TPS_ECO_BUILD) TPS_ECO_EDITS=$(TPS_ECO_EDITS) \
+	TPS_ROUTE_THREADS=8 TPS_ECO_BUILD=$(TPS_ECO_BUILD) TPS_ECO_EDITS=$(TPS_ECO_EDITS) \
 		$(TPS_OPENROAD) $(TPS_ECO_BUILD)/logs/11_metal.log flow/metal_eco.tcl
 
 $(TPS_ECO_BUILD)/11_metal.gds: $(TPS_ECO_BUILD)/11_metal.odb

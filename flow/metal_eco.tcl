@@ -369,7 +369,7 @@ proc clock_net {net} {
     expr {[string match clock_* [$net getName]] ||
         ($driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]])}
 }
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(TPS_ROUTE_THREADS)] ? $::env(TPS_ROUTE_THREADS) : 4}]
 set drc_report $build/reports/${output}_drc.rpt
 if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
     if {![string match *DRT-1231* $message]} {

@@ -29,7 +29,11 @@ $(TRIAL_BUILD)/1_synth.v: $(TRIAL_BUILD)/src/design.json
 TRIAL_DEFINES = -D source=$(TRIAL_BUILD)/src -D build=$(TRIAL_BUILD) -D final=11_metal
 
 trial-signoff-front: $(TRIAL_BUILD)/src/design.json
-	signoff run signoff/tps_$(TRIAL).toml $(TRIAL_DEFINES) --only lock,design,bench,mutants,coverage
+	signoff run signoff/tps_$(TRIAL).toml $(TRIAL_DEFINES) -j $(TRIAL_CORES) --out $(TRIAL_BUILD)/signoff_front \
+		--only lock,design,bench,mutants,coverage
+
+# on its own --out, so that the release's sign-off folder is left alone
+TRIAL_CORES ?= 6
 
 trial-signoff: $(TRIAL_BUILD)/1_synth.v $(TRIAL_BUILD)/11_metal.odb $(TRIAL_BUILD)/11_metal.gds
-	signoff run signoff/tps_$(TRIAL).toml $(TRIAL_DEFINES)
+	signoff run signoff/tps_$(TRIAL).toml $(TRIAL_DEFINES) -j $(TRIAL_CORES) --out $(TRIAL_BUILD)/signoff
