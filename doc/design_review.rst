@@ -106,17 +106,19 @@ Findings of the release 1.0 review
 ----------------------------------
 
 Release 1.0 (run R16) was read against the requirements and the limits after
-sign-off. Each finding below was fixed for release 1.1 and is covered by the
-run named in the last column.
+sign-off. Each finding below has a fix for release 1.1 and the run named in
+the last column. Run R17, the first full run of release 1.1, held F1, F3
+and F4; it did not hold F2, whose gate stage read 84.8 ps at SS against the
+new 78 ps budget, so F2 stays open.
 
 ===  ========  ==============================================  ================================================  ============================================
 id   severity  failing case                                    fix                                               test or run
 ===  ========  ==============================================  ================================================  ============================================
 F1   medium    The IDCODE manufacturer field is 11'h000,       Version, part number and manufacturer are         bench ``test=tap`` and the netlist TAP
-               which is no JEP106 code, and nothing said       parameters of ``tps``. The TAP register map and   simulation with the unchanged value, R17
-               which IDCODE fields the GPU owner supplies.     the integration notes mark the placeholders.
-F2   low       The clock tree's gate stage took 74.8 ps at     The stage budget is split again with its reason   clock report of R17
-               SS against its 50 ps budget, made up only by    in the specification's clock tree section. The
+               which is no JEP106 code, and nothing said       parameters of ``tps``. The TAP register map and   simulation with the unchanged value, both
+               which IDCODE fields the GPU owner supplies.     the integration notes mark the placeholders.      passed in R17
+F2   low       The clock tree's gate stage took 74.8 ps at     The stage budget is split again with its reason   clock report of R17: open, the gate stage
+               SS against its 50 ps budget, made up only by    in the specification's clock tree section. The    took 84.8 ps against 78 ps
                the shorter stages above it.                    reserve stays 20 ps.
 F3   low       The tree stage reported the trunk rule as       The message gives minimum width and double        tree stage log of R17
                double width and spacing, where the rule        spacing.

@@ -234,3 +234,17 @@ on the falling edge of ``tck``, which leaves half a period less the board
 delay to reach the tester. The clock crossings pass two-flop synchronizers
 and are bounded at one ``clk`` period. The mask crosses without one, so it
 must be written in an earlier update than start.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.1 the block carries 45 clusters of 16 spare cells (720 cells,
+listed in the hand-off's ``spare_cells.txt`` with master, location,
+orientation, cluster and state). They are fixed and ``dont_touch``; a top
+level must not remove, resize or move them, nor buffer their tie nets. The
+90 spare flops are clock sinks of ``clk`` and are in the block's clock
+figures. A logic fix after tape-out is made with ``make metal-eco`` on the
+block's routed database, and ``flow/check_metal_only.sh`` shows that only
+the metal layers changed, so the block's base layers stay those of the
+masks. Release 1.1 is not yet signed off (run R17 missed setup), so the
+figures above remain release 1.0's.

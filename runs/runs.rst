@@ -23,6 +23,7 @@ R13  0285dad  DRC trial    -      -       -      -         0    -         single
 R14  5194264  routing      -12.4  -22.8   -9.2   0         0    -         stopped in the ECO; far latch still latest
 R15  de90c42  sign-off     +7.7   0.0     -1.9   0         0    15,970    26 checks pass, DRC too; 315.3 ps; ECO hold
 R16  7be5699  sign-off     +7.7   0.0     +4.8   0         0    15,971    SIGNOFF PASS, 27 checks; release 1.0
+R17  a1488c0  sign-off     -23.5  -229.1  +1.9   0         0    16,066    FAIL on setup alone; ECO rounds made it worse
 ===  =======  ===========  =====  ======  =====  ========  ===  ========  ===========================================
 
 Areas are the synthesized cell area with the macros (R01) and the design
@@ -37,7 +38,9 @@ database before the ECO stage, and its DRC column the router's count. R13
 is a trial of the trunk rule on a copy of R12's database. R14 gives the
 flow's extracted figures of its routed database, before the ECO stage in
 which it was stopped. R15 and R16 give the sign-off command's figures again;
-R16 is R15's clone moved to 7be5699 before the ECO stage.
+R16 is R15's clone moved to 7be5699 before the ECO stage. R17 is the first
+full run of release 1.1 with the spare cells, in a clean clone, and gives
+the sign-off command's figures; its IDCODE trial is recorded beside it.
 ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote
 in R16.
 

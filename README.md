@@ -16,11 +16,24 @@ coefficient SRAMs on the south edge, the clock pin at the south-west corner).
 
 ## Status
 
-Release 1.1 is being built. It adds 45 clusters of spare cells for
-metal-only ECOs (the specification's spare cells section), makes the IDCODE
-fields parameters of `tps` with unchanged values, and splits the clock
-tree's stage budget again. No full run of it has finished yet, so the
-figures below are still those of release 1.0.
+Release 1.1 is not signed off yet, and release 1.0 (run R16, commit
+7be5699) stays the signed-off release. Release 1.1 adds 45 clusters of spare
+cells for metal-only ECOs (the specification's spare cells section), a
+metal-only ECO stage with its own check (the metal-only changes section),
+the IDCODE fields as parameters of `tps` with unchanged values, and a new
+split of the clock tree's stage budget. Its first full run, R17 (a clean
+clone of commit a1488c0, `make signoff` from an empty build folder), gave
+SIGNOFF FAIL on setup slack alone: -23.5 ps at SS in four modes, on lane
+0's result bits behind a placement buffer that drives 111 loads. The other
+26 checks passed, equivalence with the synthesized netlist and the RTL
+among them, and so did all six own checks, with the spares in place and 16
+chains of 602 or 603 flops. The routed database missed by 4.4 ps, and each
+of the ECO stage's two rounds made it worse (-15.1, then -23.5 ps): the
+first routed that net again with slower wires, and the second split it for
+slew while the stage held no parasitics for split nets, so its timing
+repair saw +6.4 ps and did nothing (`runs/r17_release_attempt.rst`). The
+cure is still open: release 1.1 needs a run whose ECO stage times the nets
+it changes, or whose placement builds that net as a tree.
 
 The block is signed off, and this is release 1.0. Run R16 (`make signoff`
 in a clean clone, see below) gave SIGNOFF PASS with 27 checks passed in all
@@ -95,17 +108,57 @@ What changed since the first full passes (R07, R09), each at its cause:
   original constraints. Built from R16's database it passed every step (30
   files, 0 of 2034 timing figures different in each of the ten SDC files).
 
+Release 1.1 so far (R17, commit a1488c0, and the stage and check after it):
+
+- Spare cells. 45 clusters of 16 LVT cells (inverters, NAND2, NOR2, AO21,
+  AO22, OA21, OA22, two buffers, a flop with and one without reset, and the
+  two tie cells), 720 cells and 82.7 um2, placed by the floorplan stage
+  before any repair, fixed and `dont_touch`. Utilization at the floorplan
+  rose from 53.4% to 53.7% on the same outline, and the farthest point of
+  any row lies 22.0 um from a cluster (limit 24 um). In R17 every spare
+  survived to the routed database and its netlist, the 90 spare flops were
+  balanced as clock sinks (9,841 sinks, insertion 318.3 ps at SS), sign-off
+  equivalence with the synthesized netlist and the RTL passed, and the
+  chains kept 16 lengths of 602 or 603 flops. The hand-off package of R17
+  lists all 720 spares with master, location, orientation, cluster and
+  state (`spare_cells.txt`, 630 spare gates and flops free).
+- Metal-only ECO stage (`make metal-eco`). On R17's routed database the
+  IDCODE version edit (`eco/idcode_version_2.eco`, 24 edits) took six free
+  spares of cluster 03 next to the TAP, routed 14 nets again with no
+  routing violation in 36 minutes at eight routing threads, and left every
+  instance, master, location and orientation unchanged; the flow's
+  extracted slack equals the base's at both corners.
+- Metal-only check (`flow/check_metal_only.sh`). It passed on the trial
+  against R17's database, in both parts, and on the rehearsal. It failed,
+  as it must, on a result with a spare moved by one site and on one with an
+  added inverter (`tests/metal_only/run.sh`).
+- IDCODE trial (`make trial-source trial-synth metal-eco trial-signoff`,
+  on R17's database). The metal-only check passed in both parts, and the
+  trial's sign-off passed 28 checks: frozen (no change to ports, clock
+  tree, placement, base layers, pins, outline or the grid's layers; no cell
+  added, removed, resized or moved), equivalence with the netlist
+  synthesized from the changed RTL, and the rtl check against the changed
+  RTL among them. It failed on slack, the 23.5 ps that it inherits from
+  R17, and on its record check, which needs a first run with `--record`
+  (`runs/r17_idcode_trial.rst`). It is not released, and the RTL keeps
+  IDCODE version 1.
+- R17's routed database is pictured in `runs/tps_r17.png`.
+
 Not covered, and known:
 
 - The DRC deck samples windows of the die. R16's sign-off ran it on 66 of
   330, and a second draw of 66 (`--seed 2`, which may overlap the
-  first) passed too. The other windows were not checked.
+  first) passed too. On R17's GDS the sign-off draw and two
+  more (`--seed 2` and `--seed 3`) passed and covered 139 distinct windows
+  of 330 (`flow/drc_windows.py`); the other 191 were not checked.
+- Release 1.1 misses setup by 23.5 ps at SS (R17), as the status says.
+- The clock tree's gate stage read 84.8 ps at SS in R17 against the 78 ps
+  of the new split (74.8 ps against 50 ps in R16). The stages below the taps
+  still met their 128 ps together and insertion kept the 20 ps reserve, but
+  finding F2 is open.
 - Every slack that touches an SRAM rests on the typical-only
   `fakeram_256x64` views with a derate, so it is an estimate, as are the
   power and IR figures.
-- The clock tree's gate stage reads 74.8 ps at SS on the latest path
-  against its 50 ps budget. The trunk, branch, region net and leaf stages
-  are 39.4 ps under theirs, so the total keeps the 20 ps reserve.
 
 The limits file's `cells = 100000` is a ceiling, not the planned size: it
 stands at twice the requirements' estimate of about 50,000 cells because
@@ -137,6 +190,11 @@ Verilog, KLayout, Python 3, and Debian's `rumur` for `make model`.
 | `make signoff` | everything to GDS and the hand-off views, then `signoff run signoff/tps.toml --record` and the own checks (`flow/own_checks.sh`): clock report, target check, floorplan check on the routed database, and the netlist simulations in `tests/netlist` |
 | `make views` | GDS, abstract LEF, Liberty for SS and FF (one session each), netlist, SPEF and the mode SDCs in `build/tps/views/` |
 | `make handoff TPS_RUN=name` | the package for the top level in `build/tps/handoff/` from the final database, its views and the sign-off report: GDS, LEF, Liberty, netlists, SPEF, one stand-alone SDC per mode and corner (each read back alone in OpenSTA), timing and IR reports, scan chain order, TAP register map and a MANIFEST |
+| `make metal-eco` | the metal-only ECO stage: applies the edit list `TPS_ECO_EDITS` (default `eco/idcode_version_2.eco`) to `build/tps/10_eco` with spare cells that are already placed, routes only the touched nets and writes `11_metal` with its GDS to `TPS_ECO_BUILD` (default `build/tps_idcode2`); the edit format is in `eco/README.rst` |
+| `TPS_BASE_DIR=build/tps TPS_RESULT_DIR=build/tps_idcode2 TPS_RESULT_STAGE=11_metal flow/check_metal_only.sh` | the metal-only check: the same instances, masters, locations and orientations in both databases, and a GDS unchanged on every base layer and inside every cell |
+| `tests/metal_only/run.sh` | makes a result with a moved cell and one with an added cell from `build/tps/10_eco` and passes only if the metal-only check fails on both |
+| `make trial-source trial-synth metal-eco trial-signoff` | the IDCODE version 2 trial: a patched copy of the RTL and benches (`eco/idcode_version_2.patch`), its synthesis, the metal-only change, and `signoff run signoff/tps_idcode2.toml` on the result |
+| `$PYTHON_EXE flow/drc_windows.py GDS FOLDER...` | which of the die's 10 um windows the sign-off DRC draws in the given `drc` folders covered, and how many were never drawn |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make lane-test` | the lane against `model/lane.py` on 200,000 vectors |
 | `make model` | the Murphi models of the tag, credit and task protocol and of the shader read port (outside CI) |
