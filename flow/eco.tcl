@@ -40,16 +40,27 @@ foreach corner {ss ff} {
 # a later round
 # It mends what the previous round's routing broke, since the repair times
 # the nets that it routes again on their old wires (R15 missed hold at FF by
-# 1.9 ps on such a net). With no negative slack it passes its input on.
-set worst [tcl::mathfunc::min {*}[lmap corner {ss ff} {
-    tcl::mathfunc::min [sta::worst_slack_scene $corner max] [sta::worst_slack_scene $corner min]
-}]]
-if {$input ne "9_final" && $worst >= 0} {
+# 1.9 ps on such a net). With no negative slack it passes its input on, and
+# so it does when the previous round was rejected (below): the same input
+# would give the same rejected result.
+proc worst_slack {} {
+    tcl::mathfunc::min {*}[lmap corner {ss ff} {
+        tcl::mathfunc::min [sta::worst_slack_scene $corner max] [sta::worst_slack_scene $corner min]
+    }]
+}
+set worst [worst_slack]
+set rejected 0
+if {$input ne "9_final" && [file exists $build/reports/$input.rpt]} {
+    set file [open $build/reports/$input.rpt]
+    set rejected [string match "*rejected*" [read $file]]
+    close $file
+}
+if {$input ne "9_final" && ($worst >= 0 || $rejected)} {
     foreach suffix {odb def v spef} {
         file copy -force $build/$input.$suffix $build/$output.$suffix
     }
     set report [open $build/reports/$output.rpt w]
-    puts $report "$output, extracted parasitics, clock propagated, 0 cells changed, $input passed on"
+    puts $report "$output, extracted parasitics, clock propagated, 0 cells changed, $input passed on[expr {$rejected ? " after a rejected round" : ""}]"
     foreach corner {ss ff} {
         puts $report [slack_line $corner]
     }
@@ -68,6 +79,110 @@ foreach inst [$block getInsts] {
 remove_fillers
 pin_access
 global_route -start_incremental
+
+# high-fanout nets on failing paths
+# A net of many loads spread over a part of the block can't be mended by the
+# repair: in R17, 111 loads behind one placement buffer had 288 ps of slew at
+# the far pins and 94 ps of wire; rebuffering failed on it (RSZ-0075), a
+# larger driver left the wire as it was, and the wire buffers of the design
+# repair were timed without parasitics (EST-0027). Such a net, with more than
+# 32 loads and its driver's slack under the repair's margin, is split in two
+# by location along the longer side of its loads' box. The half away from
+# the driver gets a new buffer of the driver's master at its centre, fed
+# from the driver's input where the driver is a buffer, so that both halves
+# stay one stage from their source; behind any other driver it hangs on the
+# driver's output. Each half then has about half the load and a shorter wire.
+proc clock_net {net} {
+    set driver [$net getFirstOutput]
+    expr {[string match clock_* [$net getName]] ||
+        ($driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]])}
+}
+proc centre {group} {
+    set n [llength $group]
+    list [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double($n))}] \
+        [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double($n))}]
+}
+set split_margin 5.0
+set split_nets {}
+set split_count 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [clock_net $net] || [$net getITermCount] < 34} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
+        continue
+    }
+    set driver_inst [$driver getInst]
+    set driver_pin [sta::find_pin "[$driver_inst getName]/[[$driver getMTerm] getName]"]
+    if {$driver_pin eq "NULL" || $driver_pin eq ""} {
+        error "eco: no timing pin for the driver of [$net getName]"
+    }
+    set slack [get_property $driver_pin slack_max]
+    if {![string is double -strict $slack] || $slack >= $split_margin} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver && [$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] ok x y
+            if {!$ok} {
+                error "eco: no location for a load of [$net getName]"
+            }
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set low [lrange $loads 0 [expr {$half - 1}]]
+    set high [lrange $loads $half end]
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+    set low_at [lindex [centre $low] [expr {$axis - 1}]]
+    set high_at [lindex [centre $high] [expr {$axis - 1}]]
+    set far [expr {abs($high_at - $driver_at) >= abs($low_at - $driver_at) ? $high : $low}]
+    set master [$driver_inst getMaster]
+    set feed $net
+    if {[string match BUF* [$master getName]]} {
+        foreach iterm [$driver_inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set feed [$iterm getNet]
+            }
+        }
+    } else {
+        set master [[ord::get_db] findMaster BUFx10_ASAP7_75t_SL]
+    }
+    while {[$block findInst split$split_count] ne "NULL" || [$block findNet split${split_count}_net] ne "NULL"} {
+        incr split_count
+    }
+    set buffer [odb::dbInst_create $block $master split$split_count]
+    set new_net [odb::dbNet_create $block split${split_count}_net]
+    incr split_count
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $feed
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $new_net
+        }
+    }
+    foreach load $far {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    lassign [centre $far] x y
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend split_nets $net
+    puts [format "eco: split %s (%d loads, driver %s slack %.1f ps): %d loads to %s (%s) at %.2f %.2f um, fed from %s" \
+        [$net getName] [llength $loads] [$driver_inst getName] $slack [llength $far] [$buffer getName] \
+        [$master getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [$feed getName]]
+}
+
 repair_design -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
@@ -96,7 +211,11 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+# a split net lost loads on cells that stay where they were
 set touched {}
+foreach net $split_nets {
+    dict set touched [$net getName] $net
+}
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -115,11 +234,6 @@ foreach inst [$block getInsts] {
 # Wires of neighbouring nets left in place can box in a pin that must be
 # reached again, so every data net of each cell on a touched net is routed
 # again. The clock tree's nets keep their wires.
-proc clock_net {net} {
-    set driver [$net getFirstOutput]
-    expr {[string match clock_* [$net getName]] ||
-        ($driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]])}
-}
 dict for {name net} $touched {
     foreach iterm [$net getITerms] {
         foreach other [[$iterm getInst] getITerms] {
@@ -176,10 +290,25 @@ write_spef $build/$output.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $build/$output.spef
 }
+report_design_area
+
+# a round that leaves the worst slack (setup and hold, both corners) below
+# its input's is rejected, and its input goes on in its place; the rejected
+# result is kept beside it for reading
+set lines [lmap corner {ss ff} {slack_line $corner}]
+set verdict ""
+if {[worst_slack] < $worst} {
+    foreach suffix {odb def v spef} {
+        file rename -force $build/$output.$suffix $build/$output.rejected.$suffix
+        file copy -force $build/$input.$suffix $build/$output.$suffix
+    }
+    set verdict [format ", rejected: worst slack %.1f ps against %.1f ps of %s, which is passed on" \
+        [expr {1e12 * [worst_slack]}] [expr {1e12 * $worst}] $input]
+}
 set report [open $build/reports/$output.rpt w]
-puts $report "$output, extracted parasitics, clock propagated, $changed cells changed"
-foreach corner {ss ff} {
-    puts $report [slack_line $corner]
+puts $report "$output, extracted parasitics, clock propagated, $changed cells changed$verdict"
+foreach line $lines {
+    puts $report $line
 }
 close $report
-report_design_area
+puts "eco: $changed cells changed$verdict"

@@ -32,8 +32,9 @@ trial-signoff-front: $(TRIAL_BUILD)/src/design.json
 	signoff run signoff/tps_$(TRIAL).toml $(TRIAL_DEFINES) -j $(TRIAL_CORES) --out $(TRIAL_BUILD)/signoff_front \
 		--only lock,design,bench,mutants,coverage
 
-# on its own --out, so that the release's sign-off folder is left alone
+# on its own --out, so that the release's sign-off folder is left alone, and
+# recorded under the trial's own name in runs/signoff.csv
 TRIAL_CORES ?= 6
 
 trial-signoff: $(TRIAL_BUILD)/1_synth.v $(TRIAL_BUILD)/11_metal.odb $(TRIAL_BUILD)/11_metal.gds
-	signoff run signoff/tps_$(TRIAL).toml $(TRIAL_DEFINES) -j $(TRIAL_CORES) --out $(TRIAL_BUILD)/signoff
+	signoff run signoff/tps_$(TRIAL).toml $(TRIAL_DEFINES) -j $(TRIAL_CORES) --out $(TRIAL_BUILD)/signoff --record
