@@ -25,19 +25,19 @@ Clock
 
 ``clk`` is balanced with the texture unit's clock. The block's tree is built
 for an insertion delay of at most 350 ps from the pin and a skew of at most
-80 ps at every corner. As built in run R16 it meets both.
+80 ps at every corner. As built in run R18 (release 1.1) it meets both.
 
 ==================================  ======  ==================  ==================
-figure                              limit   R16, SS             R16, FF
+figure                              limit   R18, SS             R18, FF
 ==================================  ======  ==================  ==================
-insertion, pin to latest register   350 ps  315.4 ps            222.4 ps
-skew                                80 ps   50.3 ps             36.5 ps
-register arrivals from the pin              239.1 to 289.4 ps   169.7 to 206.2 ps
-mean arrival at the port registers          260.9 ps            184.8 ps
+insertion, pin to latest register   350 ps  319.7 ps            223.6 ps
+skew                                80 ps   49.5 ps             33.7 ps
+register arrivals from the pin              243.7 to 293.1 ps   172.2 to 205.9 ps
+mean arrival at the port registers          264.3 ps            186.5 ps
 ==================================  ======  ==================  ==================
 
-The figures come from the clock report on the routed database of run R16
-(commit 7be5699) with extracted parasitics. Insertion is the latest arrival
+The figures come from the clock report on the routed database of run R18
+(commit e725f1c) with extracted parasitics. Insertion is the latest arrival
 at a register with the late derate. Skew and the register arrivals take each
 register at the mean of its early and late arrival.
 
@@ -98,7 +98,7 @@ ports                                     dir     interface           budget
 paths from ``rst_n`` are bounded at one ``clk`` period and those from
 ``trst_n`` at half a ``tck`` period, and neither has a hold check.
 
-The TAP budgets count from the mean arrival of ``tck``. Run R16 judged every
+The TAP budgets count from the mean arrival of ``tck``. Run R18 judged every
 budget on its routed database, and all passed.
 
 Power
@@ -124,7 +124,7 @@ bump of each rail at every site, or a denser pattern that leaves no point of
 the block farther from a bump of either rail than these sites do. The top
 level's share of the drop comes on top of the block's.
 
-In run R16 the static drop was 2.01% on VDD and 1.88% on VSS, with the
+In run R18 the static drop was 1.87% on VDD and 1.89% on VSS, with the
 rails fed at these sites. Every IR figure rests on the typical-only SRAM
 model and 1.5 mW per macro, so it is an estimate.
 
@@ -174,7 +174,7 @@ Test
 ----
 
 Scan uses ``test_mode``, ``scan_en``, ``scan_in[15:0]`` and
-``scan_out[15:0]``. The 16 chains hold 602 or 603 flops each (run R16). Capture
+``scan_out[15:0]``. The 16 chains hold 602 or 603 flops each (run R18). Capture
 is launch-off-capture at the functional clock, with ``scan_en`` low for the
 at-speed pulses. The chain order and lockup latch locations, traced from the
 routed database, are in the hand-off package that ``make handoff`` builds.
@@ -246,5 +246,4 @@ level must not remove, resize or move them, nor buffer their tie nets. The
 figures. A logic fix after tape-out is made with ``make metal-eco`` on the
 block's routed database, and ``flow/check_metal_only.sh`` shows that only
 the metal layers changed, so the block's base layers stay those of the
-masks. Release 1.1 is not yet signed off (run R17 missed setup), so the
-figures above remain release 1.0's.
+masks. Release 1.1 is run R18's database, and the figures above are its.

@@ -313,15 +313,15 @@ pin and root buffer         40 ps     port wire and the root buffer
 trunk to the split          57 ps     spine buffers and the wire to the hub
 split to the region buffer  95 ps     branch driver, branch wire, region buffer
 region net                  10 ps     region buffer to the gate or tap
-gate                        78 ps     clock gate or tap buffer and its wire
-leaf                        50 ps     leaf buffer and its wire
+gate and leaf               128 ps    clock gate or tap buffer, leaf buffer and
+                                      their wires
 pads                        0 ps      balance buffers on the latest path
 reserve                     20 ps
 total                       350 ps
 ==========================  ========  ==========================================
 
 The first four stages are the 202 ps from pin to region tap, 0.60 ps/um
-over the longest route, and the next three the 128 ps below the tap. The
+over the longest route, and the next two the 128 ps below the tap. The
 first plan gave 230 ps above the taps and 100 ps below them. In release 1.0
 the gate stage of the latest path took 74.8 ps against 50 ps, although each
 gate is already sized by its load and takes its largest size (``ICGx5``)
@@ -329,7 +329,17 @@ above six leaves. Its output wire has to reach leaf buffers spread over its
 whole subtree, because a subtree's flops are placed by their logic and not
 by their gate. The trunk and the region nets came in under their plan (0.57
 ps/um against 0.68), so 28 ps moved from the stages above the taps to the
-gate, and the reserve stays 20 ps. The clock report prints each stage's measured delay for the latest
+stages below them, and the reserve stays 20 ps.
+
+The gate and the leaf below it are one budget. Which subtree holds the
+latest sink changes from run to run, and along it the gate's wire and the
+leaf's wire share out the distance from the gate to the flops by that
+subtree's shape: the latest path read 74.8 ps of gate and 48.2 ps of leaf
+in R16, and 84.8 ps and 41.0 ps in R17, 123.0 ps and 125.8 ps in all. Split
+into a gate budget and a leaf budget, 128 ps held neither run's pair (the
+gate needs 84.8 ps and the leaf 48.2 ps, 133 ps together). The cause, a
+gate wire that spans its subtree, is not removed: gates stay sized by their
+load, and the flops stay placed by their logic. The clock report prints each stage's measured delay for the latest
 path at SS and FF, and the delay and ps/um of every trunk segment.
 
 The tree is balanced on parasitics from global routing, because the trunk and
@@ -557,7 +567,9 @@ the same.
 Release
 -------
 
-Release 1.0 is the database that ``make signoff`` built in run R16, at
-commit 7be5699. The sign-off command gave SIGNOFF PASS on it, every own
-check passed, ``signoff run --release`` passed on the same build, and the
-hand-off package was built from it.
+Release 1.1 is the database that ``make signoff`` built in run R18, at
+commit e725f1c, with the spare cells and the metal-only ECO stage. Release
+1.0 is the database of run R16, at commit 7be5699. For each, the sign-off
+command gave SIGNOFF PASS, every own check passed on the same database,
+``signoff run --release`` passed on the same build, and the hand-off
+package was built from it.

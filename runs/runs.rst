@@ -24,6 +24,7 @@ R14  5194264  routing      -12.4  -22.8   -9.2   0         0    -         stoppe
 R15  de90c42  sign-off     +7.7   0.0     -1.9   0         0    15,970    26 checks pass, DRC too; 315.3 ps; ECO hold
 R16  7be5699  sign-off     +7.7   0.0     +4.8   0         0    15,971    SIGNOFF PASS, 27 checks; release 1.0
 R17  a1488c0  sign-off     -23.5  -229.1  +1.9   0         0    16,066    FAIL on setup alone; ECO rounds made it worse
+R18  e725f1c  sign-off     +10.2  0.0     +1.7   0         0    16,066    SIGNOFF PASS, 27 checks; release 1.1
 ===  =======  ===========  =====  ======  =====  ========  ===  ========  ===========================================
 
 Areas are the synthesized cell area with the macros (R01) and the design
@@ -41,8 +42,12 @@ which it was stopped. R15 and R16 give the sign-off command's figures again;
 R16 is R15's clone moved to 7be5699 before the ECO stage. R17 is the first
 full run of release 1.1 with the spare cells, in a clean clone, and gives
 the sign-off command's figures; its IDCODE trial is recorded beside it.
-``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote
-in R16.
+R18 is release 1.1, a clean clone of the commit whose ECO stage splits a
+high-fanout net on a failing path (tried first on a copy of R17's routed
+database, where one round took -4.4 ps to +6.4 ps, flow's figures); it
+gives the sign-off command's figures, and its IDCODE trial is recorded
+beside it. ``runs/signoff.csv`` holds the figures that ``signoff run
+--record`` wrote in R18.
 
 Function checks
 ---------------

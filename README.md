@@ -11,74 +11,59 @@ behind an IEEE 1149.1 TAP.
 
 ![routed layout](runs/tps_final.png)
 
-The picture is the routed design of run R16 (banks in the east half, the
-coefficient SRAMs on the south edge, the clock pin at the south-west corner).
+The picture is the routed design of run R18, release 1.1 (banks in the east
+half, the coefficient SRAMs on the south edge, the clock pin at the
+south-west corner).
 
 ## Status
 
-Release 1.1 is not signed off yet, and release 1.0 (run R16, commit
-7be5699) stays the signed-off release. Release 1.1 adds 45 clusters of spare
-cells for metal-only ECOs (the specification's spare cells section), a
-metal-only ECO stage with its own check (the metal-only changes section),
-the IDCODE fields as parameters of `tps` with unchanged values, and a new
-split of the clock tree's stage budget. Its first full run, R17 (a clean
-clone of commit a1488c0, `make signoff` from an empty build folder), gave
-SIGNOFF FAIL on setup slack alone: -23.5 ps at SS in four modes, on lane
-0's result bits behind a placement buffer that drives 111 loads. The other
-26 checks passed, equivalence with the synthesized netlist and the RTL
-among them, and so did all six own checks, with the spares in place and 16
-chains of 602 or 603 flops. The routed database missed by 4.4 ps, and each
-of the ECO stage's two rounds made it worse (-15.1, then -23.5 ps): the
-first routed that net again with slower wires, and the second split it for
-slew while the stage held no parasitics for split nets, so its timing
-repair saw +6.4 ps and did nothing (`runs/r17_release_attempt.rst`). The
-cure is still open: release 1.1 needs a run whose ECO stage times the nets
-it changes, or whose placement builds that net as a tree.
+The block is signed off, and this is release 1.1: run R18, a clean clone of
+commit e725f1c, `make signoff` from an empty build folder. Release 1.0
+(run R16, commit 7be5699) is the release before it.
 
-The block is signed off, and this is release 1.0. Run R16 (`make signoff`
-in a clean clone, see below) gave SIGNOFF PASS with 27 checks passed in all
-five modes at SS, TT and FF: slack, electrical, clocks, IR,
-power, DRC, LVS, routing, placement, the grid, crossings, constraints,
-equivalence with the synthesized netlist and the RTL, gate-level simulation
-of all twelve bench runs, coverage and mutants. The own checks passed on the
-same database: clock report, target check, floorplan check, and the netlist
+| release | run | commit | sign-off | setup | hold | power | what it adds |
+|---|---|---|---|---|---|---|---|
+| 1.1 | R18 | e725f1c | SIGNOFF PASS, 27 checks; `--release` 29 checks | +10.2 ps | +1.7 ps | 72.2 mW | spare cells, metal-only ECO stage and its check, IDCODE fields as parameters |
+| 1.0 | R16 | 7be5699 | SIGNOFF PASS, 27 checks; `--release` 29 checks | +7.7 ps | +4.8 ps | 71.6 mW | |
+
+R18 gave SIGNOFF PASS with 27 checks passed in all five modes at SS, TT and
+FF: slack, electrical, clocks, IR, power, DRC, LVS, routing, placement, the
+grid, crossings, constraints, equivalence with the synthesized netlist and
+the RTL, gate-level simulation of all twelve bench runs, coverage and
+mutants. The own checks passed on the same database: clock report, target
+check, floorplan check (spare clusters included), and the netlist
 simulations of scan shift through all 16 chains, the four-state reset check,
-and the memory test and TAP with a clean pass and a failing macro. `signoff
-run signoff/tps.toml --release` then passed 29 checks on the same build, the
-lock and the recorded figures among them, and `make handoff` built the
-package from it with every step passed (`runs/r16_release.rst`).
-`signoff/pending` is empty. The RTL is frozen at commit a9f48db.
+and the memory test and TAP with a clean pass and a failing macro.
+`signoff run signoff/tps.toml --release` then passed 29 checks on the same build, the lock and the 19 recorded figures among them, and `make handoff` built the package from it with every step passed (`runs/r18_release.rst`). `signoff/pending` is empty. The RTL is frozen at commit
+a9f48db, apart from the IDCODE fields made parameters with their values
+unchanged (release 1.1).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput at 4 lanes | ratio 998 or more (500 requests per 1,000 cycles) | ratio 1,000 | R16, 7be5699, `signoff` goals |
-| standard cells | about 50,000 | 54,497 after synthesis, 56,701 routed | R16, 7be5699 |
-| setup, all modes, SS/TT/FF | slack 0 | +7.7 ps | R16, 7be5699, `signoff` slack |
-| hold, all modes, SS/TT/FF | slack 0 | +4.8 ps | R16, 7be5699, `signoff` slack |
-| clock insertion from the pin | 350 ps at every corner, 20 ps of it kept in reserve | 315.4 ps at SS, 222.4 ps at FF (met, 34.6 ps of room at SS) | R16, 7be5699, own clock report |
-| clock skew | 80 ps at every corner | 50.3 ps at SS, 36.5 ps at FF | R16, 7be5699, own clock report |
-| trunk, pin to region tap | 0.68 ps/um | 0.57 ps/um | R16, 7be5699, own clock report |
-| clock slew at TT | 60 ps | 46.4 ps, no pin over | R16, 7be5699, `signoff` clocks |
-| SLVT share | 25% of cells | 10.0% | R16, 7be5699, own target check |
-| utilization | 54% at the start | 53.4% at floorplan, 54.8% routed | R16, 7be5699, own target check |
+| throughput at 4 lanes | ratio 998 or more (500 requests per 1,000 cycles) | ratio 1,000 | R18, e725f1c, `signoff` goals |
+| standard cells | about 50,000 | 54,497 after synthesis, 57,421 routed (720 spare cells among them) | R18, e725f1c |
+| setup, all modes, SS/TT/FF | slack 0 | +10.2 ps | R18, e725f1c, `signoff` slack |
+| hold, all modes, SS/TT/FF | slack 0 | +1.7 ps | R18, e725f1c, `signoff` slack |
+| clock insertion from the pin | 350 ps at every corner, 20 ps of it kept in reserve | 319.7 ps at SS, 223.6 ps at FF (met, 30.3 ps of room at SS) | R18, e725f1c, own clock report |
+| clock skew | 80 ps at every corner | 49.5 ps at SS, 33.7 ps at FF | R18, e725f1c, own clock report |
+| trunk, pin to region tap | 0.68 ps/um | 0.58 ps/um | R18, e725f1c, own clock report |
+| clock slew at TT | 60 ps | 42.7 ps, no pin over | R18, e725f1c, `signoff` clocks |
+| SLVT share | 25% of cells | 9.9% | R18, e725f1c, own target check |
+| utilization | 54% at the start | 53.7% at floorplan, 55.2% routed | R18, e725f1c, own floorplan and target checks |
 | die area | 30,500 um2 | 30,485 um2 (213.84 x 142.56 um) | floorplan |
-| static IR drop | 2.4% at workload power | VDD 2.01%, VSS 1.88% | R16, 7be5699, `signoff` ir (estimate) |
-| power, sustained workload | | 71.6 mW (estimate) | R16, 7be5699, `signoff` power |
-| scan | 16 chains within one flop | 16 chains of 602 or 603 flops, 103 lockup latches for 104 subtrees | R16, 7be5699, own target check |
+| static IR drop | 2.4% at workload power | VDD 1.87%, VSS 1.89% | R18, e725f1c, `signoff` ir (estimate) |
+| power, sustained workload | | 72.2 mW (estimate) | R18, e725f1c, `signoff` power |
+| scan | 16 chains within one flop | 16 chains of 602 or 603 flops, 103 lockup latches for 104 subtrees | R18, e725f1c, own target check |
+| spare cells | 1% to 2% of the standard cells, every row within 24 um of a cluster | 720 cells (1.3% of the 57,421 routed), 45 clusters, farthest row point 22.0 um | R18, e725f1c, own floorplan check |
 | shader read latency | 4 cycles without contention | 3 cycles by design | bench |
 
 Power and IR figures rest on the typical-only SRAM model and the stated
 1.5 mW per macro, so they are estimates. The IR figure holds only for the
 bump sites that the specification's power grid section gives (a 50 um grid
 for each rail, VSS 25 um from VDD, centred on the block), which the
-integration notes ask of the GPU's bump map.
-
-R16 is the clone of run R15, a clean clone of commit de90c42, moved to
-commit 7be5699 and run again with `make signoff`. That commit changes only
-the ECO stage and the chain trace of the own checks, so make kept R15's
-databases through routing, and its first ECO round wrote the same layout as
-R15's ECO stage. The figures above come from R16 at commit 7be5699, and
-`runs/signoff.csv` holds its recorded figures.
+integration notes ask of the GPU's bump map. The figures above come from
+R18 at commit e725f1c, and `runs/signoff.csv` holds its recorded figures
+(`runs/r18_release.rst`).
 
 What changed since the first full passes (R07, R09), each at its cause:
 
@@ -108,54 +93,65 @@ What changed since the first full passes (R07, R09), each at its cause:
   original constraints. Built from R16's database it passed every step (30
   files, 0 of 2034 timing figures different in each of the ten SDC files).
 
-Release 1.1 so far (R17, commit a1488c0, and the stage and check after it):
+Release 1.1 (R18, commit e725f1c):
 
 - Spare cells. 45 clusters of 16 LVT cells (inverters, NAND2, NOR2, AO21,
   AO22, OA21, OA22, two buffers, a flop with and one without reset, and the
   two tie cells), 720 cells and 82.7 um2, placed by the floorplan stage
   before any repair, fixed and `dont_touch`. Utilization at the floorplan
   rose from 53.4% to 53.7% on the same outline, and the farthest point of
-  any row lies 22.0 um from a cluster (limit 24 um). In R17 every spare
+  any row lies 22.0 um from a cluster (limit 24 um). In R18 every spare
   survived to the routed database and its netlist, the 90 spare flops were
-  balanced as clock sinks (9,841 sinks, insertion 318.3 ps at SS), sign-off
+  balanced as clock sinks (9,841 sinks, insertion 319.7 ps at SS), sign-off
   equivalence with the synthesized netlist and the RTL passed, and the
-  chains kept 16 lengths of 602 or 603 flops. The hand-off package of R17
-  lists all 720 spares with master, location, orientation, cluster and
-  state (`spare_cells.txt`, 630 spare gates and flops free).
-- Metal-only ECO stage (`make metal-eco`). On R17's routed database the
+  chains kept 16 lengths of 602 or 603 flops. The hand-off package lists
+  all 720 spares with master, location, orientation, cluster and state
+  (`spare_cells.txt`).
+- ECO stage. A net of more than 32 loads whose driver's slack is under the
+  repair's 5 ps margin is split in two by location, the far half behind a
+  new buffer fed from the driver's input; a round that leaves the worst
+  slack below its input's is rejected and its input passed on. R17 missed
+  setup by 23.5 ps because each of its two rounds made a 111-load net
+  slower; on a copy of R17's routed database the split took that miss from
+  -4.4 ps to +6.4 ps in one round, and in R18 the same split took the
+  routed +0.8 ps to +10.2 ps (`runs/r17_release_attempt.rst`,
+  `runs/r18_release.rst`).
+- Metal-only ECO stage (`make metal-eco`). On R18's routed database the
   IDCODE version edit (`eco/idcode_version_2.eco`, 24 edits) took six free
-  spares of cluster 03 next to the TAP, routed 14 nets again with no
-  routing violation in 36 minutes at eight routing threads, and left every
-  instance, master, location and orientation unchanged; the flow's
-  extracted slack equals the base's at both corners.
-- Metal-only check (`flow/check_metal_only.sh`). It passed on the trial
-  against R17's database, in both parts, and on the rehearsal. It failed,
-  as it must, on a result with a spare moved by one site and on one with an
-  added inverter (`tests/metal_only/run.sh`).
+  spares of cluster 03 next to the TAP, the same as on R17's, routed 14
+  nets again with no routing violation, and left all 398,580 instances,
+  masters, locations and orientations unchanged; the flow's extracted slack
+  equals the base's at both corners.
+- Metal-only check (`flow/check_metal_only.sh`). It passed in both parts on the
+  trial against R18's database: the same 398,580 instances with the same
+  masters, locations and orientations, and a GDS unchanged on every base
+  layer and inside every cell. It failed, as
+  it must, on a result with a spare moved by one site and on one with an
+  added inverter (`tests/metal_only/run.sh`, run on R17's database).
 - IDCODE trial (`make trial-source trial-synth metal-eco trial-signoff`,
-  on R17's database). The metal-only check passed in both parts, and the
-  trial's sign-off passed 28 checks: frozen (no change to ports, clock
-  tree, placement, base layers, pins, outline or the grid's layers; no cell
-  added, removed, resized or moved), equivalence with the netlist
-  synthesized from the changed RTL, and the rtl check against the changed
-  RTL among them. It failed on slack, the 23.5 ps that it inherits from
-  R17, and on its record check, which needs a first run with `--record`
-  (`runs/r17_idcode_trial.rst`). It is not released, and the RTL keeps
-  IDCODE version 1.
-- R17's routed database is pictured in `runs/tps_r17.png`.
+  on R18's database). The metal-only check passed in both parts; the trial's sign-off on R18's database is not yet recorded here. It is not released, and the RTL keeps
+  IDCODE version 1 (`runs/r18_idcode_trial.rst`).
+- The clock tree's gate and leaf stages have one budget of 128 ps (the
+  specification's clock tree section), since the latest subtree, and with
+  it the share between the gate's wire and the leaves' wires, changes from
+  run to run. R18's latest path took 85.1 ps and 41.1 ps, 126.2 ps in all.
+  The gate's wire that spans its subtree, the cause of the long gate stage,
+  is not removed.
 
 Not covered, and known:
 
-- The DRC deck samples windows of the die. R16's sign-off ran it on 66 of
-  330, and a second draw of 66 (`--seed 2`, which may overlap the
-  first) passed too. On R17's GDS the sign-off draw and two
-  more (`--seed 2` and `--seed 3`) passed and covered 139 distinct windows
-  of 330 (`flow/drc_windows.py`); the other 191 were not checked.
-- Release 1.1 misses setup by 23.5 ps at SS (R17), as the status says.
-- The clock tree's gate stage read 84.8 ps at SS in R17 against the 78 ps
-  of the new split (74.8 ps against 50 ps in R16). The stages below the taps
-  still met their 128 ps together and insertion kept the 20 ps reserve, but
-  finding F2 is open.
+- The DRC deck samples windows of the die. On R18's GDS the sign-off draw
+  and two more (`--seed 2` and `--seed 3`) passed and covered 139
+  distinct windows of 330 (`flow/drc_windows.py`); the other 191 were not
+  checked.
+- The flow repeats a run only up to the scan stitch: R18 and R17 had
+  identical databases through `6_stitch`, but the tree stage's legalization
+  mirrored one instance more in R18, and the routed databases differ
+  (+0.8 ps against -4.4 ps at SS). A later run of the same commit may end
+  with other figures.
+- R18's ECO round routed the whole block again after a pin without an
+  access point (DRT-1231), as the stage's fallback does; that took about an
+  hour of its run time.
 - Every slack that touches an SRAM rests on the typical-only
   `fakeram_256x64` views with a derate, so it is an estimate, as are the
   power and IR figures.
@@ -200,9 +196,9 @@ Verilog, KLayout, Python 3, and Debian's `rumur` for `make model`.
 | `make model` | the Murphi models of the tag, credit and task protocol and of the shader read port (outside CI) |
 
 `build/` may be a link to a scratch folder. Every stage is redone when the
-content of its inputs changes. A full `make signoff` took two hours and 25
-minutes in R12, with eight routing threads, and the ECO stage's second round
-added about 30 minutes in R16.
+content of its inputs changes. A full `make signoff` took three hours and 46
+minutes in R18 with eight routing threads (about an hour of it in the ECO
+round's full reroute after DRT-1231), and `make handoff` another 37 minutes.
 
 ## Documents
 
