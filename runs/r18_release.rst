@@ -76,7 +76,8 @@ timing repair found no violation. The router stopped on a scan enable pin
 without an access point (DRT-1231, ``u_writeback.gen_entry[5].data[106]``),
 and the stage's fallback routed all 57,352 signal wires again from the
 global routes (about an hour). The result was accepted: its worst slack
-(+6.6 ps) is above the input's (+0.8 ps).
+(+6.6 ps) is above the input's (+0.8 ps). No round of R17's copy or of R18
+was rejected, so the rejection path of the stage has not run yet.
 
 Sign-off
 --------

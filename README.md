@@ -23,8 +23,8 @@ commit e725f1c, `make signoff` from an empty build folder. Release 1.0
 
 | release | run | commit | sign-off | setup | hold | power | what it adds |
 |---|---|---|---|---|---|---|---|
-| 1.1 | R18 | e725f1c | SIGNOFF PASS, 27 checks; `--release` 29 checks | +10.2 ps | +1.7 ps | 72.2 mW | spare cells, metal-only ECO stage and its check, IDCODE fields as parameters |
-| 1.0 | R16 | 7be5699 | SIGNOFF PASS, 27 checks; `--release` 29 checks | +7.7 ps | +4.8 ps | 71.6 mW | |
+| 1.1 | R18 | e725f1c | SIGNOFF PASS, 27 checks; `--release` 29 checks | +10.2 ps | +1.7 ps | 72.2 mW (estimate) | spare cells, metal-only ECO stage and its check, IDCODE fields as parameters |
+| 1.0 | R16 | 7be5699 | SIGNOFF PASS, 27 checks; `--release` 29 checks | +7.7 ps | +4.8 ps | 71.6 mW (estimate) | |
 
 R18 gave SIGNOFF PASS with 27 checks passed in all five modes at SS, TT and
 FF: slack, electrical, clocks, IR, power, DRC, LVS, routing, placement, the
@@ -34,9 +34,12 @@ mutants. The own checks passed on the same database: clock report, target
 check, floorplan check (spare clusters included), and the netlist
 simulations of scan shift through all 16 chains, the four-state reset check,
 and the memory test and TAP with a clean pass and a failing macro.
-`signoff run signoff/tps.toml --release` then passed 29 checks on the same build, the lock and the 19 recorded figures among them, and `make handoff` built the package from it with every step passed (`runs/r18_release.rst`). `signoff/pending` is empty. The RTL is frozen at commit
-a9f48db, apart from the IDCODE fields made parameters with their values
-unchanged (release 1.1).
+`signoff run signoff/tps.toml --release` then passed 29 checks on the same
+build, the lock and the 19 recorded figures among them, and `make handoff`
+built the package from it with every step passed (`runs/r18_release.rst`).
+`signoff/pending` is empty. The RTL is frozen at commit a9f48db, apart
+from the IDCODE fields made parameters with their values unchanged
+(release 1.1).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -100,8 +103,9 @@ Release 1.1 (R18, commit e725f1c):
   two tie cells), 720 cells and 82.7 um2, placed by the floorplan stage
   before any repair, fixed and `dont_touch`. Utilization at the floorplan
   rose from 53.4% to 53.7% on the same outline, and the farthest point of
-  any row lies 22.0 um from a cluster (limit 24 um). In R18 every spare
-  survived to the routed database and its netlist, the 90 spare flops were
+  any row lies 22.0 um from a cluster (limit 24 um). In R18 all 720 spares
+  are in the routed database, its netlist and both hand-off netlists
+  (instances counted by name), the 90 spare flops were
   balanced as clock sinks (9,841 sinks, insertion 319.7 ps at SS), sign-off
   equivalence with the synthesized netlist and the RTL passed, and the
   chains kept 16 lengths of 602 or 603 flops. The hand-off package lists
@@ -122,12 +126,12 @@ Release 1.1 (R18, commit e725f1c):
   nets again with no routing violation, and left all 398,580 instances,
   masters, locations and orientations unchanged; the flow's extracted slack
   equals the base's at both corners.
-- Metal-only check (`flow/check_metal_only.sh`). It passed in both parts on the
-  trial against R18's database: the same 398,580 instances with the same
-  masters, locations and orientations, and a GDS unchanged on every base
-  layer and inside every cell. It failed, as
-  it must, on a result with a spare moved by one site and on one with an
-  added inverter (`tests/metal_only/run.sh`, run on R17's database).
+- Metal-only check (`flow/check_metal_only.sh`). It passed in both parts
+  on the trial against R18's database: the same 398,580 instances with the
+  same masters, locations and orientations, and a GDS unchanged on every
+  base layer and inside every cell. It failed, as it must, on a result with
+  a spare moved by one site and on one with an added inverter
+  (`tests/metal_only/run.sh`, run on R17's database).
 - IDCODE trial (`make trial-source trial-synth metal-eco trial-signoff`,
   on R18's database). The metal-only check passed in both parts; the trial's sign-off on R18's database is not yet recorded here. It is not released, and the RTL keeps
   IDCODE version 1 (`runs/r18_idcode_trial.rst`).
@@ -144,11 +148,15 @@ Not covered, and known:
   and two more (`--seed 2` and `--seed 3`) passed and covered 139
   distinct windows of 330 (`flow/drc_windows.py`); the other 191 were not
   checked.
-- The flow repeats a run only up to the scan stitch: R18 and R17 had
-  identical databases through `6_stitch`, but the tree stage's legalization
+- The flow repeats a run only up to the scan stitch: R18 and R17 had the
+  same synthesized netlist and scan-stitched database byte for byte, but
+  the tree stage's legalization
   mirrored one instance more in R18, and the routed databases differ
   (+0.8 ps against -4.4 ps at SS). A later run of the same commit may end
   with other figures.
+- The ECO stage's rejection of a round that worsens the worst slack has
+  not yet run: no round of R18, or of the trial on R17's database, was
+  worse than its input.
 - R18's ECO round routed the whole block again after a pin without an
   access point (DRT-1231), as the stage's fallback does; that took about an
   hour of its run time.
