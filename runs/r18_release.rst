@@ -177,8 +177,12 @@ draw               verdict       windows placed     not in an earlier draw
 sign-off (seed 0)  PASS          66 of 66           66
 ``--seed 2``       PASS          66 of 66           43
 ``--seed 3``       PASS          66 of 66           30
+``--seed 4``       PASS          66 of 66           18
+``--seed 5``       PASS          66 of 66           17
 =================  ============  =================  =======================
 
-Three draws passed, and together they covered 139 distinct windows of 330;
-the other 191 were never drawn and are unchecked. A seed draws the same
-windows on any GDS of this outline (R17's draws covered the same 139).
+Five draws passed, and together they covered 174 distinct windows of 330;
+the other 156 were never drawn and are unchecked. The sign-off draw and
+seeds 2 and 3 covered the same 139 windows as on R17's GDS. The draws took 3,187
+s and 3,210 s (seeds 2 and 3) and about 1,810 s (seeds 4 and 5) on three
+cores each while other runs shared the machine.

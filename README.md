@@ -145,9 +145,8 @@ Release 1.1 (R18, commit e725f1c):
 Not covered, and known:
 
 - The DRC deck samples windows of the die. On R18's GDS the sign-off draw
-  and two more (`--seed 2` and `--seed 3`) passed and covered 139
-  distinct windows of 330 (`flow/drc_windows.py`); the other 191 were not
-  checked.
+  and four more (`--seed 2` to `--seed 5`) passed and covered 174 distinct
+  windows of 330 (`flow/drc_windows.py`); the other 156 were not checked.
 - The flow repeats a run only up to the scan stitch: R18 and R17 had the
   same synthesized netlist and scan-stitched database byte for byte, but
   the tree stage's legalization
