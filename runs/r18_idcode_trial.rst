@@ -1,0 +1,101 @@
+R18 IDCODE trial: a metal-only change of release 1.1
+====================================================
+
+The trial changes the TAP's IDCODE version field from 1 to 2 as a metal
+respin would, on release 1.1's routed database (R18's ``10_eco``, commit
+e725f1c), in R18's clone. It is not released: the RTL of the repository
+keeps version 1. R17's database had the same trial (R17 IDCODE trial), and
+this one repeats it on the release.
+
+Steps
+-----
+
+``make trial-source trial-synth`` copied the RTL and the benches, applied
+``eco/idcode_version_2.patch`` (``IDCODE_VERSION`` of ``tps`` set to 4'd2,
+the benches' expected IDCODE to 32'h2A5C5001), and synthesized the copy by
+the main flow's rule: 55,038 cells, as on R17, against the release's
+54,508 (ABC maps the changed constant and its cone differently).
+
+``make metal-eco`` applied ``eco/idcode_version_2.eco`` (24 edits) to R18's
+``10_eco``::
+
+    base, ss: setup WNS 10.2 ps, TNS 0.0 ps, hold WNS 17.3 ps
+    base, ff: setup WNS 303.6 ps, TNS 0.0 ps, hold WNS 6.6 ps
+    capture_first is spare_03_nor2_1 (NOR2x1_ASAP7_75t_L) at (138.780, 13.635) um, 13.7 um from the centroid of 2 cells
+    instruction_upper is spare_03_nand2_0 (NAND2x1_ASAP7_75t_L) at (138.348, 13.365) um, 14.8 um from the centroid of 2 cells
+    capture_rest is spare_03_nand2_1 (NAND2x1_ASAP7_75t_L) at (137.970, 13.635) um, 6.9 um from the centroid of 2 cells
+    capture_idcode is spare_03_nor2_0 (NOR2x1_ASAP7_75t_L) at (138.132, 13.905) um, 0.4 um from the centroid of 2 cells
+    version_bit28 is spare_03_oa21 (OA21x2_ASAP7_75t_L) at (138.375, 13.095) um, 10.8 um from the centroid of 4 cells
+    version_bit29 is spare_03_ao21 (AO21x1_ASAP7_75t_L) at (138.618, 13.905) um, 10.2 um from the centroid of 4 cells
+    14 nets routed again: _00354_ _01511_ _01512_ _01513_ _09374_ _10659_ _10660_ capture_first_Y capture_idcode_Y capture_rest_Y instruction_upper_Y spare_03_low version_bit28_Y version_bit29_Y
+    detailed route, 0 violations
+    398580 instances with their masters, locations and orientations unchanged
+    11_metal, ss: setup WNS 10.2 ps, TNS 0.0 ps, hold WNS 17.3 ps
+    11_metal, ff: setup WNS 303.6 ps, TNS 0.0 ps, hold WNS 6.6 ps
+
+The spares are those that R17's trial took. The stage took 51 minutes at
+eight routing threads while the release's sign-off and two DRC draws shared
+the machine. The flow's extracted slack equals the base's.
+
+Metal-only check
+----------------
+
+``TPS_BASE_DIR=build/tps TPS_RESULT_DIR=build/tps_idcode2
+TPS_RESULT_STAGE=11_metal flow/check_metal_only.sh``::
+
+    PASS instance names: 398580 in base (11 BLOCK, 57191 CORE, 338062 CORE_SPACER, 185 CORE_TIEHIGH, 45 CORE_TIELOW, 3086 CORE_WELLTAP), 398580 in result, 398580 in both
+    PASS instance placement: master, location, orientation and status of 398580 instances
+    info wiring: 27 of 57928 signal nets and 0 of 2 special nets differ in their wiring, 0 nets only in base, 6 only in result
+    PASS odb part: odb: 0 failed
+    PASS gds part: gds: 0 failed, 360.3 s
+    check_metal_only: 0 of 2 parts failed
+
+The GDS part compared every cell of both files on all 42 layers, the placed
+instances, each base layer flat over the block and the placed cells' own
+M1, M2 and V1 flat without the top's wiring. Of the 14 nets that the stage
+routed, 6 are new and 8 existed; 19 other nets also differ in their wiring,
+which the stage did not ask for (on R17 no such net differed). Why the
+router changed them was not traced; the change stays in the metal layers,
+as the GDS part shows.
+
+Sign-off of the trial
+---------------------
+
+``make trial-signoff`` (``signoff run signoff/tps_idcode2.toml`` with the
+copy's source, build and final stage, on its own ``--out``, with
+``--record``) gave::
+
+    SIGNOFF FAIL tps-idcode2 (not signed off): 27 passed; failed: slack; not applicable: lock, antenna, rebuilt, levels, faults, record
+    PASS  frozen       11 of 11 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  goals        6 of 6 items passed
+    FAIL  slack        104 of 105 items passed
+            fail hold/shift/FF: -4.2e-05 ns (at least 0), tret_data[85] to u_writeback.return_data[85]$_DFF_P_/D; 1 of 20431 endpoints miss, by 4.2e-05 ns in all
+
+Equivalence with the netlist synthesized from the changed RTL, the rtl
+check against the changed RTL, the frozen check (no change to ports, clock
+tree, placement, base layers, pins, outline or the grid's layers; no cell
+added, removed, resized or moved), the bench, gate-level simulation, LVS,
+DRC (66 windows), routing and every other check passed. Setup was
++10.16 ps, as on the release.
+
+The trial misses hold by 0.042 ps at FF in shift mode, on the input
+``tret_data[85]``, so it has no SIGNOFF PASS. On the release the same path
+had +3.4 ps in shift mode and +1.7 ps in func mode at FF. The sign-off
+command times an input from the clock arrival at a register of the tree
+(the port budgets count from the mean clock arrival). In the trial's report
+that reference is ``u_req_issue.gen_entry[1].gen_phase[0].result[112]`` at
+168.4 ps, on the release ``u_iterator.alloc_header[27]`` at 171.8 ps, so
+the input arrives 3.4 ps earlier while its own path and the capturing
+register's clock are unchanged to 0.1 ps. The clock tree's cells and
+connections are unchanged (frozen check), but a trunk net's load read
+98.3025 fF against 98.3005 fF on the release, so the rewiring near the
+TAP changed the clock nets' coupling slightly; why that moves the reference
+to another register was not traced further. The cause of the miss is the
+thin hold margin of the release's input paths at FF (1.7 ps) against a
+reference that can step by a few picoseconds; the metal change itself adds
+no path near the limit. This trial item stays open.
+
+``--record`` wrote the trial's figures to ``runs/signoff.csv`` in R18's
+clone; they are not committed, since the trial did not pass.

@@ -133,8 +133,17 @@ Release 1.1 (R18, commit e725f1c):
   a spare moved by one site and on one with an added inverter
   (`tests/metal_only/run.sh`, run on R17's database).
 - IDCODE trial (`make trial-source trial-synth metal-eco trial-signoff`,
-  on R18's database). The metal-only check passed in both parts; the trial's sign-off on R18's database is not yet recorded here. It is not released, and the RTL keeps
-  IDCODE version 1 (`runs/r18_idcode_trial.rst`).
+  on R18's database). The metal-only check passed in both parts, and the
+  trial's sign-off passed 27 checks, among them frozen (no cell added,
+  removed, resized or moved; ports, clock tree, placement, base layers and
+  the grid's layers unchanged), equivalence with the netlist synthesized
+  from the changed RTL, and the rtl check against the changed RTL. It
+  failed on slack: hold misses by 0.042 ps at FF in shift mode on the input
+  `tret_data[85]`, which had +3.4 ps on the release, because the
+  sign-off's reference register for the port budget moved 3.4 ps earlier
+  after the rerouting. The trial therefore has no SIGNOFF PASS, and this
+  item is open. It is not released, and the RTL keeps IDCODE version 1
+  (`runs/r18_idcode_trial.rst`).
 - The clock tree's gate and leaf stages have one budget of 128 ps (the
   specification's clock tree section), since the latest subtree, and with
   it the share between the gate's wire and the leaves' wires, changes from
@@ -143,6 +152,13 @@ Release 1.1 (R18, commit e725f1c):
   is not removed.
 
 Not covered, and known:
+
+- The IDCODE trial on release 1.1 misses hold by 0.042 ps (shift, FF,
+  `tret_data[85]`), as said above. The release keeps only 1.7 ps of hold at
+  FF on that input (func), and a metal change that moves the sign-off's
+  port reference by a few picoseconds breaks it; a release with more hold
+  margin at the input ports, or a trial edit that adds delay there, was not
+  tried.
 
 - The DRC deck samples windows of the die. On R18's GDS the sign-off draw
   and four more (`--seed 2` to `--seed 5`) passed and covered 174 distinct
