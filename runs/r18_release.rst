@@ -41,7 +41,7 @@ with the committed stage, one round, eight routing threads::
     ff: setup WNS 301.2 ps, TNS 0.0 ps, hold WNS 5.3 ps
 
 The miss of 4.4 ps became +6.4 ps in 40 minutes; the worst path was then
-the same structure in lane 1 (its subtract flag's net has 63 loads and
+the same structure in lane 1 (its subtract flag's buffer drives 62 loads at
 +6.4 ps, above the split's margin). The sign-off command was not run on that
 copy. The flow's extracted figures had equalled the sign-off command's on
 R17's final database (-23.5 ps both).
