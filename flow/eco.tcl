@@ -56,8 +56,11 @@ if {$input ne "9_final" && [file exists $build/reports/$input.rpt]} {
     close $file
 }
 if {$input ne "9_final" && ($worst >= 0 || $rejected)} {
+    # a copy keeps its source's date, in whole seconds, so make would see it
+    # as older than its input and run the round again
     foreach suffix {odb def v spef} {
         file copy -force $build/$input.$suffix $build/$output.$suffix
+        file mtime $build/$output.$suffix [clock seconds]
     }
     set report [open $build/reports/$output.rpt w]
     puts $report "$output, extracted parasitics, clock propagated, 0 cells changed, $input passed on[expr {$rejected ? " after a rejected round" : ""}]"
@@ -301,6 +304,7 @@ if {[worst_slack] < $worst} {
     foreach suffix {odb def v spef} {
         file rename -force $build/$output.$suffix $build/$output.rejected.$suffix
         file copy -force $build/$input.$suffix $build/$output.$suffix
+        file mtime $build/$output.$suffix [clock seconds]
     }
     set verdict [format ", rejected: worst slack %.1f ps against %.1f ps of %s, which is passed on" \
         [expr {1e12 * [worst_slack]}] [expr {1e12 * $worst}] $input]
