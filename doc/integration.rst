@@ -247,3 +247,9 @@ figures. A logic fix after tape-out is made with ``make metal-eco`` on the
 block's routed database, and ``flow/check_metal_only.sh`` shows that only
 the metal layers changed, so the block's base layers stay those of the
 masks. Release 1.1 is run R18's database, and the figures above are its.
+
+Rerouting in a metal change can move the reference edge of the port budgets
+by a few picoseconds (3.4 ps in the IDCODE trial on R18). The inputs from the
+texture unit have the least hold slack at FF (1.7 ps in func mode in R18), so
+a metal change should put spare buffers in front of those that come out
+under the step, as the trial's edit list does.

@@ -32,3 +32,37 @@ connect version_bit29/A2 capture_idcode/Y
 connect version_bit29/B u_tap.dr_shift[29]$_DFFE_PN0P_/D
 disconnect u_tap.dr_shift[29]$_DFFE_PN0P_/D
 connect u_tap.dr_shift[29]$_DFFE_PN0P_/D version_bit29/Y
+
+# Hold repair of the five inputs with the least hold margin at FF.
+# The trial's sign-off with the version change alone (R18 IDCODE trial, first
+# attempt) timed these inputs at 0.0 to 2.1 ps of hold slack at FF in shift
+# mode, less than the 3.4 ps by which the port budgets' reference register
+# stepped after the rerouting. They are the five that the sign-off's hold
+# report lists for clk; its per-endpoint table had 15 more inputs from the
+# texture unit under 3.4 ps, which are not repaired here.
+# A spare buffer in front of each capturing register adds its own delay and
+# its wire's to the input path; the inputs' setup budget is far from used.
+spare hold_tret_85 buf4
+connect hold_tret_85/A u_writeback.return_data[85]$_DFF_P_/D
+disconnect u_writeback.return_data[85]$_DFF_P_/D
+connect u_writeback.return_data[85]$_DFF_P_/D hold_tret_85/Y
+
+spare hold_tret_70 buf2
+connect hold_tret_70/A u_writeback.return_data[70]$_DFF_P_/D
+disconnect u_writeback.return_data[70]$_DFF_P_/D
+connect u_writeback.return_data[70]$_DFF_P_/D hold_tret_70/Y
+
+spare hold_tret_124 buf2
+connect hold_tret_124/A u_writeback.return_data[124]$_DFF_P_/D
+disconnect u_writeback.return_data[124]$_DFF_P_/D
+connect u_writeback.return_data[124]$_DFF_P_/D hold_tret_124/Y
+
+spare hold_tret_33 buf4
+connect hold_tret_33/A u_writeback.return_data[33]$_DFF_P_/D
+disconnect u_writeback.return_data[33]$_DFF_P_/D
+connect u_writeback.return_data[33]$_DFF_P_/D hold_tret_33/Y
+
+spare hold_tret_79 buf2
+connect hold_tret_79/A u_writeback.return_data[79]$_DFF_P_/D
+disconnect u_writeback.return_data[79]$_DFF_P_/D
+connect u_writeback.return_data[79]$_DFF_P_/D hold_tret_79/Y

@@ -5,7 +5,9 @@ The trial changes the TAP's IDCODE version field from 1 to 2 as a metal
 respin would, on release 1.1's routed database (R18's ``10_eco``, commit
 e725f1c), in R18's clone. It is not released: the RTL of the repository
 keeps version 1. R17's database had the same trial (R17 IDCODE trial), and
-this one repeats it on the release.
+this one repeats it on the release. The first attempt, with the version
+change alone, missed hold by 0.042 ps at FF. The second, with five spare
+buffers added to the same edit list as a hold repair, passed sign-off.
 
 Steps
 -----
@@ -16,7 +18,7 @@ the benches' expected IDCODE to 32'h2A5C5001), and synthesized the copy by
 the main flow's rule: 55,038 cells, as on R17, against the release's
 54,508 (ABC maps the changed constant and its cone differently).
 
-``make metal-eco`` applied ``eco/idcode_version_2.eco`` (24 edits) to R18's
+``make metal-eco`` applied ``eco/idcode_version_2.eco`` (then 24 edits, now its first section) to R18's
 ``10_eco``::
 
     base, ss: setup WNS 10.2 ps, TNS 0.0 ps, hold WNS 17.3 ps
@@ -58,8 +60,8 @@ which the stage did not ask for (on R17 no such net differed). Why the
 router changed them was not traced; the change stays in the metal layers,
 as the GDS part shows.
 
-Sign-off of the trial
----------------------
+Sign-off of the first attempt
+-----------------------------
 
 ``make trial-signoff`` (``signoff run signoff/tps_idcode2.toml`` with the
 copy's source, build and final stage, on its own ``--out``, with
@@ -95,7 +97,95 @@ TAP changed the clock nets' coupling slightly; why that moves the reference
 to another register was not traced further. The cause of the miss is the
 thin hold margin of the release's input paths at FF (1.7 ps) against a
 reference that can step by a few picoseconds; the metal change itself adds
-no path near the limit. This trial item stays open.
+no path near the limit.
 
-``--record`` wrote the trial's figures to ``runs/signoff.csv`` in R18's
-clone; they are not committed, since the trial did not pass.
+Second attempt: the version change with a hold repair
+-----------------------------------------------------
+
+A metal respin carries the hold repairs that its own rerouting needs, so the
+edit list got a second section. The five inputs that the first attempt's
+hold report lists for ``clk`` (``tret_data`` bits 85, 33, 70, 124 and 79,
+at 0.0 to 2.1 ps in shift mode at FF) each get a free spare buffer between
+the input buffer and the capturing register's D pin, 20 edits in all. The
+release database, the spare clusters and the stage are unchanged. The stage
+ran on R18's ``10_eco`` again (32 minutes at eight routing threads)::
+
+    hold_tret_85 is spare_40_buf4 (BUFx4_ASAP7_75t_L) at (116.667, 128.925) um, 10.5 um from the centroid of 2 cells
+    hold_tret_70 is spare_40_buf2 (BUFx2_ASAP7_75t_L) at (117.693, 129.195) um, 10.3 um from the centroid of 2 cells
+    hold_tret_124 is spare_41_buf2 (BUFx2_ASAP7_75t_L) at (138.645, 129.195) um, 16.1 um from the centroid of 2 cells
+    hold_tret_33 is spare_39_buf4 (BUFx4_ASAP7_75t_L) at (95.715, 128.925) um, 24.6 um from the centroid of 2 cells
+    hold_tret_79 is spare_39_buf2 (BUFx2_ASAP7_75t_L) at (96.741, 129.195) um, 24.2 um from the centroid of 2 cells
+    27 nets routed again: ...
+    detailed route, 0 violations
+    398580 instances with their masters, locations and orientations unchanged
+    11_metal, ss: setup WNS 10.2 ps, TNS 0.0 ps, hold WNS 17.5 ps
+    11_metal, ff: setup WNS 303.5 ps, TNS 0.0 ps, hold WNS 6.6 ps
+
+The six IDCODE spares were those of the first attempt. The metal-only check
+passed in both parts::
+
+    PASS instance placement: master, location, orientation and status of 398580 instances
+    info wiring: 35 of 57928 signal nets and 0 of 2 special nets differ in their wiring, 0 nets only in base, 11 only in result
+    PASS odb part: odb: 0 failed
+    PASS gds part: gds: 0 failed, 295.1 s
+    check_metal_only: 0 of 2 parts failed
+
+Of the 27 nets routed, 11 are new and 16 existed, so 19 other nets differ in
+their wiring, as in the first attempt. The trial's sign-off (the same
+command as ``make trial-signoff``, run directly on R18's build)::
+
+    PASS  frozen       11 of 11 items passed, 345 s
+    PASS  equiv        6 of 6 items passed, 473 s
+    PASS  slack        105 of 105 items passed, 1576 s
+    PASS  rtl          6 of 6 items passed, 2858 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tps-idcode2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Hold slack at FF in shift mode, from the per-endpoint tables of the three
+sign-off runs (``timing/shift/FF``), in ps:
+
+==========================  =======  =============  ==============
+input to ``return_data``    release  first attempt  second attempt
+==========================  =======  =============  ==============
+``tret_data[85]``           +3.4     -0.04          +23.0
+``tret_data[33]``           +5.4     +1.9           +31.8
+``tret_data[70]``           +5.4     +2.0           +20.8
+``tret_data[124]``          +5.5     +2.0           +24.7
+``tret_data[79]``           +5.6     +2.1           +30.3
+``tret_data[61]``           +5.8     +2.3           +4.8
+==========================  =======  =============  ==============
+
+The worst hold is now +4.8 ps on ``tret_data[61]``, which has no buffer.
+The reference register of the port budget is ``scan_lockup_2_11`` at
+171.1 ps in this run, 2.7 ps later than in the first attempt, so the
+unrepaired inputs gained that much, and the buffers add 19 to 29 ps on top
+of it.
+
+The choice of five was too narrow. The hold report lists only the five
+worst paths of each path group, and the first attempt's per-endpoint table
+has 20 inputs from the texture unit under 3.4 ps (``tret_data[61]`` at
++2.3 ps the sixth). The 15 unrepaired ones pass here only because the
+reference moved 2.7 ps later again; a rerouting that moved it earlier, as
+the first attempt's did, could fail them. In this run 2 endpoints are under
+5 ps and 47 under 8 ps in shift mode at FF. A repair that covers every
+input under the step would take about 20 of the 85 free spare buffers. The
+edit list's comment was corrected after the run to say this; its edits are
+those that ran (the stage drops comments). Setup at SS on the five repaired inputs fell from 288 to 306 ps to
+241 to 265 ps of slack; the worst setup stays +10.16 ps elsewhere. Power
+read 72.19 mW (estimate) and routed wire 393,433 um, against 72.19 mW and
+393,105 um on the release.
+
+``--record`` wrote the trial's figures under ``tps-idcode2`` in
+``runs/signoff.csv``, and they are committed with this record. The trial is
+not released, and release 1.1 keeps IDCODE version 1. The thin margin stays
+in the release itself: its inputs from the texture unit keep 1.7 ps (func)
+and 3.4 ps (shift) of hold at FF, so a later metal change must expect to
+repair them as this one did.
+
+The sign-off ran the command of ``make trial-signoff`` directly, not through make,
+because make would first have run the ECO stage's second round on R18's
+build again: that round had passed its input on by a copy that kept the
+input's date in whole seconds, so ``10_eco`` looked older than ``10_eco_1``.
+The metal-only stage's own make run did rerun that round first, which wrote
+the same files again (the round passes its input on unchanged). The stage now
+dates its copies when it writes them.

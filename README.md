@@ -66,7 +66,9 @@ bump sites that the specification's power grid section gives (a 50 um grid
 for each rail, VSS 25 um from VDD, centred on the block), which the
 integration notes ask of the GPU's bump map. The figures above come from
 R18 at commit e725f1c, and `runs/signoff.csv` holds its recorded figures
-(`runs/r18_release.rst`).
+(`runs/r18_release.rst`) beside those of the IDCODE trial. Since e725f1c
+the flow has changed only in the ECO stage's dating of the files that it
+passes on unchanged, and the trial's edit list has gained its hold repair.
 
 What changed since the first full passes (R07, R09), each at its cause:
 
@@ -125,7 +127,8 @@ Release 1.1 (R18, commit e725f1c):
   spares of cluster 03 next to the TAP, the same as on R17's, routed 14
   nets again with no routing violation, and left all 398,580 instances,
   masters, locations and orientations unchanged; the flow's extracted slack
-  equals the base's at both corners.
+  equals the base's at both corners. With the hold repair added (44 edits)
+  it took eleven spares and routed 27 nets, again without a violation.
 - Metal-only check (`flow/check_metal_only.sh`). It passed in both parts
   on the trial against R18's database: the same 398,580 instances with the
   same masters, locations and orientations, and a GDS unchanged on every
@@ -133,16 +136,20 @@ Release 1.1 (R18, commit e725f1c):
   a spare moved by one site and on one with an added inverter
   (`tests/metal_only/run.sh`, run on R17's database).
 - IDCODE trial (`make trial-source trial-synth metal-eco trial-signoff`,
-  on R18's database). The metal-only check passed in both parts, and the
-  trial's sign-off passed 27 checks, among them frozen (no cell added,
-  removed, resized or moved; ports, clock tree, placement, base layers and
-  the grid's layers unchanged), equivalence with the netlist synthesized
-  from the changed RTL, and the rtl check against the changed RTL. It
-  failed on slack: hold misses by 0.042 ps at FF in shift mode on the input
-  `tret_data[85]`, which had +3.4 ps on the release, because the
-  sign-off's reference register for the port budget moved 3.4 ps earlier
-  after the rerouting. The trial therefore has no SIGNOFF PASS, and this
-  item is open. It is not released, and the RTL keeps IDCODE version 1
+  on R18's database). With the version change alone, the metal-only check
+  passed and the trial's sign-off passed 27 checks, among them frozen (no
+  cell added, removed, resized or moved; ports, clock tree, placement, base
+  layers and the grid's layers unchanged), equivalence with the netlist
+  synthesized from the changed RTL and the rtl check against the changed
+  RTL, but missed hold by 0.042 ps at FF in shift mode on the input
+  `tret_data[85]`: the sign-off's reference register for the port budget
+  moved 3.4 ps earlier after the rerouting, and that input had only +3.4 ps
+  on the release. The edit list now also puts a spare buffer in front of
+  each of the five inputs that had less than 3.4 ps (20 more edits, five
+  buffers from clusters 39 to 41). With it the metal-only check passed in
+  both parts and the trial gave SIGNOFF PASS with 28 checks, setup
+  +10.2 ps and hold +4.8 ps (the five repaired inputs +20.8 to +31.8 ps).
+  The trial is not released, and the RTL keeps IDCODE version 1
   (`runs/r18_idcode_trial.rst`).
 - The clock tree's gate and leaf stages have one budget of 128 ps (the
   specification's clock tree section), since the latest subtree, and with
@@ -153,12 +160,15 @@ Release 1.1 (R18, commit e725f1c):
 
 Not covered, and known:
 
-- The IDCODE trial on release 1.1 misses hold by 0.042 ps (shift, FF,
-  `tret_data[85]`), as said above. The release keeps only 1.7 ps of hold at
-  FF on that input (func), and a metal change that moves the sign-off's
-  port reference by a few picoseconds breaks it; a release with more hold
-  margin at the input ports, or a trial edit that adds delay there, was not
-  tried.
+- Release 1.1 keeps thin hold margins at FF on the inputs from the texture
+  unit (1.7 ps in func mode, 3.4 ps in shift mode on `tret_data[85]`),
+  while the sign-off's port reference register stepped by 3.4 ps and then
+  2.7 ps between R18 and the two trial attempts. A metal change must
+  therefore expect to repair these inputs, as the IDCODE trial did. The
+  flow's hold repair adds no margin for that step. The trial's edit list
+  repairs only the five worst; 15 more inputs were under 3.4 ps in its
+  first attempt and passed in the second only because the reference moved
+  2.7 ps later again.
 
 - The DRC deck samples windows of the die. On R18's GDS the sign-off draw
   and four more (`--seed 2` to `--seed 5`) passed and covered 174 distinct
