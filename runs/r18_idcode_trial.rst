@@ -7,7 +7,10 @@ e725f1c), in R18's clone. It is not released: the RTL of the repository
 keeps version 1. R17's database had the same trial (R17 IDCODE trial), and
 this one repeats it on the release. The first attempt, with the version
 change alone, missed hold by 0.042 ps at FF. The second, with five spare
-buffers added to the same edit list as a hold repair, passed sign-off.
+buffers added to the same edit list as a hold repair, passed sign-off, but
+only because the port reference moved back. The third repairs every input
+from the texture unit that a step of the size seen could break, and passed
+sign-off with the edit list that ``eco/idcode_version_2.eco`` now holds.
 
 Steps
 -----
@@ -99,11 +102,11 @@ thin hold margin of the release's input paths at FF (1.7 ps) against a
 reference that can step by a few picoseconds; the metal change itself adds
 no path near the limit.
 
-Second attempt: the version change with a hold repair
------------------------------------------------------
+Second attempt: the version change with five hold buffers
+---------------------------------------------------------
 
 A metal respin carries the hold repairs that its own rerouting needs, so the
-edit list got a second section. The five inputs that the first attempt's
+edit list got a second section (commit 1bf9a8b). The five inputs that the first attempt's
 hold report lists for ``clk`` (``tret_data`` bits 85, 33, 70, 124 and 79,
 at 0.0 to 2.1 ps in shift mode at FF) each get a free spare buffer between
 the input buffer and the capturing register's D pin, 20 edits in all. The
@@ -141,51 +144,119 @@ command as ``make trial-signoff``, run directly on R18's build)::
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS tps-idcode2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-Hold slack at FF in shift mode, from the per-endpoint tables of the three
-sign-off runs (``timing/shift/FF``), in ps:
+Hold slack at FF in shift mode, from the per-endpoint tables of the
+sign-off runs (``timing/shift/FF``), in ps. A dash marks an input that the
+attempt leaves without a buffer:
 
-==========================  =======  =============  ==============
-input to ``return_data``    release  first attempt  second attempt
-==========================  =======  =============  ==============
-``tret_data[85]``           +3.4     -0.04          +23.0
-``tret_data[33]``           +5.4     +1.9           +31.8
-``tret_data[70]``           +5.4     +2.0           +20.8
-``tret_data[124]``          +5.5     +2.0           +24.7
-``tret_data[79]``           +5.6     +2.1           +30.3
-``tret_data[61]``           +5.8     +2.3           +4.8
-==========================  =======  =============  ==============
+==========================  =======  =============  ==============  =============
+input to ``return_data``    release  first attempt  second attempt  third attempt
+==========================  =======  =============  ==============  =============
+``tret_data[85]``           +3.4     -0.04 (-)      +23.0           +22.0
+``tret_data[33]``           +5.4     +1.9 (-)       +31.8           +32.1
+``tret_data[70]``           +5.4     +2.0 (-)       +20.8           +19.4
+``tret_data[124]``          +5.5     +2.0 (-)       +24.7           +24.2
+``tret_data[79]``           +5.6     +2.1 (-)       +30.3           +28.7
+``tret_data[61]``           +5.8     +2.3 (-)       +4.8 (-)        +33.5
+``tret_data[17]``           +7.2     +3.8 (-)       +6.3 (-)        +4.9 (-)
+==========================  =======  =============  ==============  =============
 
-The worst hold is now +4.8 ps on ``tret_data[61]``, which has no buffer.
-The reference register of the port budget is ``scan_lockup_2_11`` at
-171.1 ps in this run, 2.7 ps later than in the first attempt, so the
-unrepaired inputs gained that much, and the buffers add 19 to 29 ps on top
-of it.
+In the second attempt the worst hold was +4.8 ps on ``tret_data[61]``,
+which had no buffer. The reference register of the port budget was
+``scan_lockup_2_11`` at 171.1 ps, 2.7 ps later than in the first attempt,
+so the unrepaired inputs gained that much, and the buffers added 19 to
+29 ps on top of it. Setup at SS on the five repaired inputs fell from 288
+to 306 ps to 241 to 265 ps of slack; the worst setup stayed +10.16 ps
+elsewhere.
 
 The choice of five was too narrow. The hold report lists only the five
 worst paths of each path group, and the first attempt's per-endpoint table
 has 20 inputs from the texture unit under 3.4 ps (``tret_data[61]`` at
-+2.3 ps the sixth). The 15 unrepaired ones pass here only because the
-reference moved 2.7 ps later again; a rerouting that moved it earlier, as
-the first attempt's did, could fail them. In this run 2 endpoints are under
-5 ps and 47 under 8 ps in shift mode at FF. A repair that covers every
-input under the step would take about 20 of the 85 free spare buffers. The
-edit list's comment was corrected after the run to say this; its edits are
-those that ran (the stage drops comments). Setup at SS on the five repaired inputs fell from 288 to 306 ps to
-241 to 265 ps of slack; the worst setup stays +10.16 ps elsewhere. Power
-read 72.19 mW (estimate) and routed wire 393,433 um, against 72.19 mW and
-393,105 um on the release.
++2.3 ps the sixth). The 15 unrepaired ones passed in the second attempt
+only because the reference moved 2.7 ps later again; a rerouting that moved
+it earlier, as the first attempt's did, could fail them. Every input from
+the texture unit moves with the reference by the same amount (3.46 ps from
+the release to the first attempt on each unrepaired input), so the step,
+and not the rerouting of single nets, sets the margin that a metal change
+needs.
 
-``--record`` wrote the trial's figures under ``tps-idcode2`` in
+Third attempt: every input that the step could break
+----------------------------------------------------
+
+The hold section of the edit list now covers each input from the texture
+unit whose hold slack at FF on the release is under 5.4 ps in some mode, so
+that a step as large as the largest seen (3.46 ps) leaves it at least
+2 ps: 25 inputs, 100 edits in that section and 124 in all. Their setup
+slack at SS on the release is 288 ps or more. The labels are written in
+the order in which the stage's nearest-spare choice gives each a buffer
+close by, first from the clusters on the north row (39 to 44 and 36 to 38),
+then from the row below (31 to 33) and from cluster 27::
+
+    hold_tret_61 is spare_41_buf4 (BUFx4_ASAP7_75t_L) at (137.619, 128.925) um, 32.2 um from the centroid of 2 cells
+    ...
+    hold_tret_64 is spare_44_buf4 (BUFx4_ASAP7_75t_L) at (200.475, 128.925) um, 93.0 um from the centroid of 2 cells
+    hold_tret_55 is spare_31_buf2 (BUFx2_ASAP7_75t_L) at (54.243, 105.435) um, 84.9 um from the centroid of 2 cells
+    77 nets routed again: ...
+    detailed route, 0 violations
+    398580 instances with their masters, locations and orientations unchanged
+    11_metal, ss: setup WNS 10.1 ps, TNS 0.0 ps, hold WNS 17.6 ps
+    11_metal, ff: setup WNS 303.1 ps, TNS 0.0 ps, hold WNS 6.5 ps
+
+The stage took 34 minutes at eight routing threads, with the clean-clone
+CI script running beside it. The metal-only check passed in both parts::
+
+    PASS instance placement: master, location, orientation and status of 398580 instances
+    info wiring: 66 of 57928 signal nets and 0 of 2 special nets differ in their wiring, 0 nets only in base, 31 only in result
+    PASS odb part: odb: 0 failed
+    PASS gds part: gds: 0 failed, 309.2 s
+    check_metal_only: 0 of 2 parts failed
+
+Of the 77 nets routed, 31 are new and 46 existed, so 20 other nets differ
+in their wiring. The trial's sign-off, with the command of ``make
+trial-signoff``::
+
+    PASS  frozen       11 of 11 items passed, 421 s
+    PASS  equiv        6 of 6 items passed, 1354 s
+    PASS  electrical   31 of 31 items passed, 1636 s
+    PASS  slack        105 of 105 items passed, 1646 s
+    PASS  rtl          6 of 6 items passed, 2538 s
+    SIGNOFF PASS tps-idcode2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+===================================  ===========  ==============  ==============
+figure                               release      2nd attempt     3rd attempt
+===================================  ===========  ==============  ==============
+setup, worst (ps)                    +10.16       +10.16          +10.15
+hold, worst (ps)                     +1.72        +4.82           +4.91
+hold at FF, repaired inputs (ps)     -            +20.8 to +31.8  +19.4 to +77.5
+setup at SS, repaired inputs (ps)    288 or more  241 to 265      167 to 267
+endpoints under 5 ps of hold, shift  1            2               1
+spares taken                         -            11              31
+nets routed by the stage             -            27              77
+wire length (um)                     393,105      393,433         396,053
+power (mW, estimate)                 72.19        72.19           72.25
+===================================  ===========  ==============  ==============
+
+The reference register was ``u_req_issue.gen_entry[0].gen_phase[0].result[2]``
+at 169.9 ps in shift mode, 1.9 ps earlier than on the release, and the
+worst hold is now +4.9 ps on ``tret_data[17]``, an input that had 7.2 ps on
+the release and no buffer. The farthest buffers put a detour of up to about 190 um (twice the
+93 um from register to spare) into their input's path, which took the least setup slack of a repaired
+input to 167 ps, still above the 164 ps of the release's worst input from
+the texture unit. The unrepaired inputs from 5.4 ps up keep the margin
+that the threshold gives them and no more; a step larger than 3.46 ps has
+not been seen but is not excluded.
+
+``--record`` wrote the third attempt's figures under ``tps-idcode2`` in
 ``runs/signoff.csv``, and they are committed with this record. The trial is
 not released, and release 1.1 keeps IDCODE version 1. The thin margin stays
 in the release itself: its inputs from the texture unit keep 1.7 ps (func)
 and 3.4 ps (shift) of hold at FF, so a later metal change must expect to
 repair them as this one did.
 
-The sign-off ran the command of ``make trial-signoff`` directly, not through make,
-because make would first have run the ECO stage's second round on R18's
-build again: that round had passed its input on by a copy that kept the
-input's date in whole seconds, so ``10_eco`` looked older than ``10_eco_1``.
-The metal-only stage's own make run did rerun that round first, which wrote
-the same files again (the round passes its input on unchanged). The stage now
-dates its copies when it writes them.
+The second and third sign-offs ran the command of ``make trial-signoff``
+directly, not through make, because make would first have run the ECO
+stage's second round on R18's build again: that round had passed its input
+on by a copy that kept the input's date in whole seconds, so ``10_eco``
+looked older than ``10_eco_1``. The metal-only stage's own make runs did
+rerun that round first, which wrote the same files again (the copies equal
+``10_eco_1`` byte for byte). The stage now dates its copies when it writes
+them.

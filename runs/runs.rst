@@ -46,11 +46,12 @@ R18 is release 1.1, a clean clone of the commit whose ECO stage splits a
 high-fanout net on a failing path (tried first on a copy of R17's routed
 database, where one round took -4.4 ps to +6.4 ps, flow's figures); it
 gives the sign-off command's figures, and its IDCODE trial is recorded
-beside it (metal-only check passed in both attempts; the version change
-alone failed sign-off on hold by 0.042 ps, and with five spare buffers as a
-hold repair it gave SIGNOFF PASS with 28 checks). ``runs/signoff.csv`` holds
+beside it (metal-only check passed in all three attempts; the version change
+alone failed sign-off on hold by 0.042 ps; with spare buffers as a hold
+repair it gave SIGNOFF PASS with 28 checks, first with five buffers, which
+passed only because the port reference moved back, then with 25). ``runs/signoff.csv`` holds
 the figures that ``signoff run --record`` wrote in R18 (``tps``) and in the
-trial's second attempt (``tps-idcode2``).
+trial's third attempt (``tps-idcode2``).
 
 Function checks
 ---------------

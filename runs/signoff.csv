@@ -24,12 +24,12 @@ tps-idcode2,core_area_um2,28964
 tps-idcode2,die_area_um2,30485
 tps-idcode2,excepted_endpoints,4646
 tps-idcode2,exceptions,20
-tps-idcode2,hold_slack_ns,0.004821
+tps-idcode2,hold_slack_ns,0.004905
 tps-idcode2,max_delays_ns,11.111
 tps-idcode2,period_ns,1.111
-tps-idcode2,power_mw,72.1922
-tps-idcode2,setup_slack_ns,0.010155
+tps-idcode2,power_mw,72.2483
+tps-idcode2,setup_slack_ns,0.010145
 tps-idcode2,synth_cells,55027
 tps-idcode2,throughput_ratio,1000
 tps-idcode2,timed_endpoints,105626
-tps-idcode2,wire_length_um,393433
+tps-idcode2,wire_length_um,396053

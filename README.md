@@ -127,8 +127,8 @@ Release 1.1 (R18, commit e725f1c):
   spares of cluster 03 next to the TAP, the same as on R17's, routed 14
   nets again with no routing violation, and left all 398,580 instances,
   masters, locations and orientations unchanged; the flow's extracted slack
-  equals the base's at both corners. With the hold repair added (44 edits)
-  it took eleven spares and routed 27 nets, again without a violation.
+  equals the base's at both corners. With the hold repair added (124
+  edits) it took 31 spares and routed 77 nets, again without a violation.
 - Metal-only check (`flow/check_metal_only.sh`). It passed in both parts
   on the trial against R18's database: the same 398,580 instances with the
   same masters, locations and orientations, and a GDS unchanged on every
@@ -144,11 +144,14 @@ Release 1.1 (R18, commit e725f1c):
   RTL, but missed hold by 0.042 ps at FF in shift mode on the input
   `tret_data[85]`: the sign-off's reference register for the port budget
   moved 3.4 ps earlier after the rerouting, and that input had only +3.4 ps
-  on the release. The edit list now also puts a spare buffer in front of
-  each of the five inputs that had less than 3.4 ps (20 more edits, five
-  buffers from clusters 39 to 41). With it the metal-only check passed in
+  on the release. A second attempt buffered the five worst inputs and
+  passed only because the reference moved back. The edit list now puts a
+  spare buffer in front of each of the 25 inputs from the texture unit
+  whose hold at FF on the release is under 5.4 ps, so that a step as large
+  as the largest seen (3.46 ps) leaves at least 2 ps (100 more edits,
+  buffers from thirteen clusters). With it the metal-only check passed in
   both parts and the trial gave SIGNOFF PASS with 28 checks, setup
-  +10.2 ps and hold +4.8 ps (the five repaired inputs +20.8 to +31.8 ps).
+  +10.2 ps and hold +4.9 ps (the repaired inputs +19.4 to +77.5 ps).
   The trial is not released, and the RTL keeps IDCODE version 1
   (`runs/r18_idcode_trial.rst`).
 - The clock tree's gate and leaf stages have one budget of 128 ps (the
@@ -162,13 +165,12 @@ Not covered, and known:
 
 - Release 1.1 keeps thin hold margins at FF on the inputs from the texture
   unit (1.7 ps in func mode, 3.4 ps in shift mode on `tret_data[85]`),
-  while the sign-off's port reference register stepped by 3.4 ps and then
-  2.7 ps between R18 and the two trial attempts. A metal change must
+  while the sign-off's port reference register in shift mode lay between
+  168.4 and 171.8 ps over R18 and the three trial attempts. A metal change must
   therefore expect to repair these inputs, as the IDCODE trial did. The
-  flow's hold repair adds no margin for that step. The trial's edit list
-  repairs only the five worst; 15 more inputs were under 3.4 ps in its
-  first attempt and passed in the second only because the reference moved
-  2.7 ps later again.
+  flow's hold repair adds no margin for that step. The trial's repair
+  covers a step of up to 3.46 ps, the largest seen; a larger one has not
+  been seen but is not excluded.
 
 - The DRC deck samples windows of the die. On R18's GDS the sign-off draw
   and four more (`--seed 2` to `--seed 5`) passed and covered 174 distinct
