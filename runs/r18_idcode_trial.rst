@@ -145,7 +145,7 @@ command as ``make trial-signoff``, run directly on R18's build)::
     SIGNOFF PASS tps-idcode2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 Hold slack at FF in shift mode, from the per-endpoint tables of the
-sign-off runs (``timing/shift/FF``), in ps. A dash marks an input that the
+sign-off runs (``timing/shift/FF``), in ps. ``(-)`` marks an input that the
 attempt leaves without a buffer:
 
 ==========================  =======  =============  ==============  =============
@@ -186,10 +186,11 @@ The hold section of the edit list now covers each input from the texture
 unit whose hold slack at FF on the release is under 5.4 ps in some mode, so
 that a step as large as the largest seen (3.46 ps) leaves it at least
 2 ps: 25 inputs, 100 edits in that section and 124 in all. Their setup
-slack at SS on the release is 288 ps or more. The labels are written in
-the order in which the stage's nearest-spare choice gives each a buffer
-close by, first from the clusters on the north row (39 to 44 and 36 to 38),
-then from the row below (31 to 33) and from cluster 27::
+slack at SS on the release is 288 ps or more. Each new label's buffer
+strength is the one whose nearest free spare, in the list's order, lies
+closest to its register, so the stage takes the clusters on the north row
+first (39 to 44 and 36 to 38), then the row below (31 to 33) and
+cluster 27::
 
     hold_tret_61 is spare_41_buf4 (BUFx4_ASAP7_75t_L) at (137.619, 128.925) um, 32.2 um from the centroid of 2 cells
     ...
