@@ -32,3 +32,16 @@ Cells are named as in the netlist (``u_tap.dr_shift[28]$_DFFE_PN0P_/D``). The
 numbered nets of synthesis change from one build to the next, so an edit
 should reach them through a pin. The stage stops on an unknown pin, net or
 function, when no free spare is left, and on any routing violation.
+
+A hold repair puts a free buffer in front of a register's D pin::
+
+    spare hold_tret_85 buf4
+    connect hold_tret_85/A u_writeback.return_data[85]$_DFF_P_/D
+    disconnect u_writeback.return_data[85]$_DFF_P_/D
+    connect u_writeback.return_data[85]$_DFF_P_/D hold_tret_85/Y
+
+The rerouting of a metal change can move the reference edge of the port
+budgets by a few picoseconds, and every input moves with it. The inputs
+from the texture unit have the least hold slack at FF, so the IDCODE
+version 2 list buffers each of them that has less than 5.4 ps on the
+release.
