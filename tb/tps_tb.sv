@@ -14,6 +14,7 @@ module tps_tb;
   localparam int RESULT_LENGTH = 99;
   localparam int MARCH_CYCLES = 2560;
   localparam int HOLD_CYCLES = 8 + MARCH_CYCLES + 4;
+  localparam int HOLD_EDGE = 12;
 
   string test_name;
   string profile;
@@ -142,6 +143,7 @@ module tps_tb;
   bit texture_hold_all = 0;
   int srel_ready_percent = 100;
   int read_gap_percent = 0;
+  int read_period = 1;
   bit shader_enable = 1;
   bit shader_hold_all = 0;
   logic [31:0] shader_hold_slots = '0;
@@ -500,6 +502,9 @@ module tps_tb;
   bit texture_hold_task [MAX_TASKS];
   int texture_force_task = -1;
   int texture_force_quad = 0;
+  bit texture_repeat = 0;
+  bit repeat_due = 0;
+  logic [271:0] repeat_word;
   int bad_tag_request = -1;
   int stray_burst = 0;
   bit same_edge_return = 0;
@@ -527,6 +532,7 @@ module tps_tb;
   int edges_since_reset = 0;
 
   longint treq_count = 0;
+  longint read_count = 0;
   longint beats_since_reset = 0;
   int reserved_beats = 0;
   int bad_returns = 0;
@@ -542,6 +548,7 @@ module tps_tb;
   // memory test state
   int held_from_task = -1;
   longint hold_run = 0;
+  longint hold_began = 0;
   longint last_hold = 0;
   bit keep_coefficients = 0;
 
@@ -586,6 +593,8 @@ module tps_tb;
       slot_next_release[i] = i;
     end
     texture_force_task = -1;
+    texture_repeat = 0;
+    repeat_due = 0;
     bad_tag_request = -1;
     stray_burst = 0;
     same_edge_return = 0;
@@ -840,6 +849,7 @@ module tps_tb;
     entry.late = 0;
     pending_reads.push_back(entry);
     read_accepted[address] = cycle;
+    read_count++;
     shader_have_read = 0;
     if (last) begin
       task_id = slot_next_release[address[8:4]] - 32;
@@ -964,6 +974,9 @@ module tps_tb;
 
     // memory test holds
     if (!rast_ready && !srd_ready) begin
+      if (hold_run == 0) begin
+        hold_began = cycle;
+      end
       hold_run++;
     end else begin
       if (hold_run > 0) begin
@@ -1056,9 +1069,16 @@ module tps_tb;
   endtask
 
   task automatic send_return(return_t entry);
+    logic [271:0] word;
+    word = {10'(random32()), 6'(entry.tag), entry.data};
     tret_valid <= 1'b1;
-    tret_data <= {10'(random32()), 6'(entry.tag), entry.data};
+    tret_data <= word;
     credits--;
+    if (texture_repeat) begin
+      repeat_word = word;
+      repeat_due = 1;
+      texture_repeat = 0;
+    end
   endtask
 
   task automatic drive_texture();
@@ -1071,6 +1091,16 @@ module tps_tb;
     if (!rst_n || edges_since_reset < 2 || credits == 0) begin
       return;
     end
+
+    // the same return again at the next edge
+    if (repeat_due) begin
+      tret_valid <= 1'b1;
+      tret_data <= repeat_word;
+      credits--;
+      repeat_due = 0;
+      return;
+    end
+
     // a waiting request keeps its tag on treq_data, so its return can be sampled at the edge that transfers it
     if (same_edge_return && treq_waiting) begin
       same_edge_tag = treq_held[261:256];
@@ -1082,7 +1112,7 @@ module tps_tb;
       return;
     end
 
-    // a tag stays outstanding until its return leaves the block's buffer, so strays wait for every credit
+    // strays, the random ones only with every credit back
     if (bad_tag_request < 0 && ((credits == CREDITS && chance(stray_percent)) || stray_burst > 0)) begin
       chosen = below(64);
       if (!tag_busy[chosen]) begin
@@ -1136,7 +1166,7 @@ module tps_tb;
     if (!shader_have_read) begin
       pick_read();
     end
-    if (shader_have_read && shader_enable && !chance(read_gap_percent)) begin
+    if (shader_have_read && shader_enable && !chance(read_gap_percent) && cycle % read_period == 0) begin
       srd_valid <= 1'b1;
       srd_addr <= shader_read[8:0];
       srd_last <= shader_read[9];
@@ -1202,6 +1232,7 @@ module tps_tb;
 
   tap_state_t tap_state = TAP_RESET;
   bit tap_checking = 0;
+  bit tck_running = 1;
 
   function automatic tap_state_t tap_next(tap_state_t state, logic mode);
     case (state)
@@ -1353,8 +1384,15 @@ module tps_tb;
 
   task automatic tap_data(int length, logic [127:0] data_in, output logic [127:0] data_out, input int pause_at = -1);
     tap_scan(1'b0, length, data_in, pause_at, data_out);
-    tap_steps(1, 1'b0);
-    tap_update_cycle = cycle;
+
+    // the register takes the update at the falling edge of tck in Update-DR
+    fork
+      tap_steps(1, 1'b0);
+      begin
+        @(negedge tck);
+        tap_update_cycle = cycle;
+      end
+    join
   endtask
 
   task automatic read_status(output logic [3:0] status);
@@ -1503,6 +1541,7 @@ module tps_tb;
     texture_hold_all = 0;
     srel_ready_percent = 100;
     read_gap_percent = 0;
+    read_period = 1;
     shader_enable = 1;
     shader_hold_all = 0;
     shader_hold_slots = '0;
@@ -2088,6 +2127,55 @@ module tps_tb;
     expect_status(4'b0000, 4'b0111, "after test_mode was high");
   endtask
 
+  // start written with tck stopped low after the falling edge in Update-DR
+
+  task automatic test_tap_update_edge();
+    logic [127:0] value;
+    logic [3:0] status;
+    longint stopped;
+    prompt_environment();
+    power_on();
+    cycles(50);
+    write_test_mode(TEST_MODE_RESET);
+    tap_scan(1'b0, 12, 128'(TEST_MODE_RESET | 12'h001), -1, value);
+    fork
+      tap_steps(1, 1'b0);
+      begin
+        @(negedge tck);
+        tck_running = 0;
+        stopped = cycle;
+        `WAIT_FOR(cycle >= stopped + 40, 50, "40 cycles with tck stopped")
+
+        // one edge of slack for the start synchronizer
+        if (hold_began <= stopped) begin
+          fail({"no memory test hold 40 cycles after the falling edge of tck in Update-DR, with tck stopped low there: ",
+                "TEST_MODE start not written at that edge"});
+        end else if (hold_began - 1 - stopped < HOLD_EDGE || hold_began - 1 - stopped > HOLD_EDGE + 1) begin
+          fail($sformatf("srd_ready fell at clk edge %0d after the falling edge of tck in Update-DR, expected %0d",
+                         hold_began - 1 - stopped, HOLD_EDGE));
+        end else begin
+          `WAIT_FOR(cycle >= stopped + 3000, 3000, "3000 cycles with tck stopped")
+          if (hold_run > 0 || last_hold < HOLD_CYCLES - 2 || last_hold > HOLD_CYCLES + 2) begin
+            fail($sformatf("ports held for %0d cycles by the memory test with tck stopped, expected %0d", last_hold, HOLD_CYCLES));
+          end
+        end
+        tck_running = 1;
+      end
+    join
+
+    // done reaches STATUS once tck runs again
+    wait_bist_done(4000, status);
+    expect_status(4'b0001, 4'b1111, "after a memory test run with tck stopped");
+    expect_result('0, 8'h00);
+    tap_instruction(IR_TEST_MODE);
+    tap_data(12, 128'(TEST_MODE_RESET), value);
+    if (value[11:0] !== TEST_MODE_RESET) begin
+      fail($sformatf("TEST_MODE %h after the test, expected %h with start cleared", value[11:0], TEST_MODE_RESET));
+    end
+    pulse_reset(3);
+    short_traffic("after the memory test run with tck stopped", 6);
+  endtask
+
   // memory test through the TAP
 
   task automatic short_traffic(string where, int task_total = 12);
@@ -2163,8 +2251,10 @@ module tps_tb;
     logic [3:0] status;
     longint started;
     longint duration;
+    longint last_stray;
     int open;
     int ran;
+    int held_strays;
     prompt_environment();
     texture_latency_min = 30;
     texture_latency_max = 90;
@@ -2339,6 +2429,9 @@ module tps_tb;
       rasterizer::push_config(1, rasterizer::random_descriptors());
       rasterizer::push_primitive(6'd15);
       wait_drained(100, "coefficients ahead of the lone task");
+
+      // same tck phase as the measured write, so that the offsets count from the update
+      @(posedge tck);
       fork
         write_test_mode(TEST_MODE_RESET | 12'h001);
         begin
@@ -2363,6 +2456,7 @@ module tps_tb;
     $display("memory test: %0d of 17 lone tasks ran before the test", ran);
 
     // strays around the last free
+    held_strays = 0;
     for (int offset = -4; offset <= 3; offset++) begin
       pulse_reset(2);
       shader_hold_all = 1;
@@ -2381,14 +2475,32 @@ module tps_tb;
         cycles(offset);
         stray_burst = 3;
       end
-      `WAIT_FOR(issued_tasks_freed() && stray_burst == 0, 100, "credits of the stray returns")
-      cycles(16);
-      check_ports_held = 1;
-      cycles(50);
-      check_ports_held = 0;
+      `WAIT_FOR(stray_burst == 0 && !tret_valid, 20, "three stray returns")
+      last_stray = cycle;
+
+      // strays still in the return buffer when the hold begins give their credits after the test
+      `WAIT_FOR(issued_tasks_freed() || hold_run > 0, 100, "credits of the stray returns")
+      if (credits == CREDITS) begin
+        cycles(16);
+        check_ports_held = 1;
+        cycles(50);
+        check_ports_held = 0;
+      end else begin
+        held_strays++;
+        if (last_stray + 8 < hold_began) begin
+          fail($sformatf("%0d credits of strays taken %0d cycles before the memory test hold kept until after the test",
+                         CREDITS - credits, hold_began - last_stray));
+        end
+        `WAIT_FOR(cycle >= hold_began + 16, 20, "memory test running")
+        check_ports_held = 1;
+        `WAIT_FOR(cycle >= hold_began + MARCH_CYCLES - 60, MARCH_CYCLES, "end of the hold window")
+        check_ports_held = 0;
+        `WAIT_FOR(credits == CREDITS, 100, "credits of the strays held by the memory test")
+      end
       pulse_reset(2);
       cycles(200);
     end
+    $display("memory test: strays met the hold at %0d of 8 offsets", held_strays);
     pulse_reset(2);
     short_traffic("after the lone tasks");
   endtask
@@ -2586,6 +2698,70 @@ module tps_tb;
     run_bist(TEST_MODE_RESET, TEST_MODE_RESET[11:1]);
     pulse_reset(3);
     short_traffic("after the last memory test", 6);
+  endtask
+
+  // shader reads or strays in every cycle while the test waits for idle
+  task automatic busy_ports_case(string what, int period, bit strays);
+    logic [3:0] status;
+    longint started;
+    longint reads;
+    int strays_before;
+    pulse_reset(2);
+    prompt_environment();
+    cycles(20);
+    write_test_mode(TEST_MODE_RESET);
+    if (strays) begin
+      stray_burst = 1000000;
+    end else begin
+      read_period = period;
+      repeat (4000) begin
+        shader_injected.push_back({1'b0, 9'(random32())});
+      end
+    end
+    cycles(100);
+    write_test_mode(TEST_MODE_RESET | 12'h001);
+    started = tap_update_cycle;
+    reads = read_count;
+    strays_before = bad_returns;
+    `WAIT_FOR(cycle >= started + 40, 50, "40 cycles after the start")
+    if (hold_began <= started) begin
+      fail($sformatf("no memory test hold 40 cycles after the start, with %s: they kept the test from starting", what));
+      shader_injected.delete();
+      stray_burst = 0;
+      pulse_reset(2);
+      cycles(200);
+      return;
+    end
+    if (hold_began - 1 - started < HOLD_EDGE || hold_began - 1 - started > HOLD_EDGE + 1) begin
+      fail($sformatf("srd_ready fell at clk edge %0d after the start, with %s, expected %0d", hold_began - 1 - started, what, HOLD_EDGE));
+    end
+    if (strays ? bad_returns == strays_before : read_count == reads) begin
+      fail($sformatf("bench: nothing taken between the start and the hold, with %s", what));
+    end
+    check_ports_held = 1;
+    `WAIT_FOR(cycle >= hold_began + MARCH_CYCLES - 60, MARCH_CYCLES, "end of the hold window")
+    check_ports_held = 0;
+    `WAIT_FOR(cycle >= started + 3000, 500, "3000 cycles of traffic after the start")
+    shader_injected.delete();
+    stray_burst = 0;
+    wait_bist_done(3000, status);
+    if (last_hold < HOLD_CYCLES - 2 || last_hold > HOLD_CYCLES + 2) begin
+      fail($sformatf("ports held for %0d cycles by the memory test with %s, expected %0d", last_hold, what, HOLD_CYCLES));
+    end
+    expect_status({strays, 3'b001}, 4'b1111, $sformatf("after the memory test with %s", what));
+    expect_result('0, 8'h00);
+    wait_drained(200, $sformatf("memory test with %s", what));
+    $display("memory test with %s: srd_ready fell at clk edge %0d after the start", what, hold_began - 1 - started);
+  endtask
+
+  task automatic test_bist_busy_ports();
+    prompt_environment();
+    power_on();
+    busy_ports_case("a shader read offered in every cycle", 1, 0);
+    busy_ports_case("a shader read offered in every second cycle", 2, 0);
+    busy_ports_case("a stray return in every cycle with a credit", 1, 1);
+    pulse_reset(3);
+    short_traffic("after the memory tests with busy ports", 6);
   endtask
 
   // ordering cases
@@ -2871,6 +3047,92 @@ module tps_tb;
     expect_status(4'b0000, 4'b1000, "after the slot order case");
   endtask
 
+  // a texture return sent at two consecutive edges
+
+  // With contended set, task 1 takes the tags, and reads of its first tag's bank group make the first copy wait in
+  // the return buffer. A warm-up contention on task 0 is lost by a read, so the next one goes to the read.
+  task automatic returned_twice(bit contended);
+    int task_id;
+    int first_tag;
+    int second_tag;
+    int strays;
+    int slow;
+    pulse_reset(2);
+    prompt_environment();
+    texture_hold_all = 1;
+    shader_hold_all = contended;
+    rasterizer::push_config(2, rasterizer::random_descriptors());
+    rasterizer::push_coefficients({6'd0, 2'd0}, rasterizer::ordinary_coefficients(), 2'b00);
+    rasterizer::push_coefficients({6'd0, 2'd1}, rasterizer::ordinary_coefficients(), 2'b00);
+    rasterizer::push_quad(6'd0, 8'h00, 4'hF, 1);
+    if (contended) begin
+      rasterizer::push_quad(6'd0, 8'h11, 4'hF, 1);
+    end
+    task_id = contended ? 1 : 0;
+    `WAIT_FOR(texture_pending.size() == 2 * (task_id + 1), 300, "requests of the tasks")
+    first_tag = texture_pending[2 * task_id].tag;
+    second_tag = texture_pending[2 * task_id + 1].tag;
+    cycles(10);
+
+    // reads of group 1, where task 0 stage 1 and task 1 stage 0 write
+    if (contended) begin
+      repeat (300) begin
+        shader_injected.push_back({1'b0, address_of(3, 0, 0)});
+      end
+      cycles(10);
+      texture_force_task = 0;
+      texture_force_quad = 0;
+      cycles(10);
+      slow = slow_reads;
+      texture_force_task = 0;
+      texture_force_quad = 0;
+      `WAIT_FOR(tasks[0].released, 50, "release of task 0")
+      cycles(20);
+      if (slow_reads == slow) begin
+        fail("bench: the return of task 0 stage 1 met no read of its bank group");
+      end
+      slow = slow_reads;
+    end
+
+    // both copies, then the second tag 30 cycles later
+    strays = bad_returns;
+    texture_repeat = 1;
+    texture_force_task = task_id;
+    texture_force_quad = 0;
+    repeat (32) begin
+      @(negedge clk);
+      if (srel_valid) begin
+        fail($sformatf("task %0d offered for release after tag %0d was returned twice, before the return of tag %0d: the copy was counted",
+                       task_id, first_tag, second_tag));
+        break;
+      end
+    end
+    if (bad_returns != strays + 1) begin
+      fail($sformatf("bench: the copy of the return of tag %0d was not sent", first_tag));
+    end
+    if (credits != CREDITS) begin
+      fail($sformatf("credit of the copy of the return of tag %0d not given back (%0d credits)", first_tag, credits));
+    end
+    if (contended && slow_reads == slow) begin
+      fail($sformatf("bench: no read lost to the write of tag %0d, so its first copy did not wait in the return buffer", first_tag));
+    end
+    shader_injected.delete();
+    texture_force_task = task_id;
+    texture_force_quad = 0;
+    `WAIT_FOR(tasks[task_id].released, 50, $sformatf("release of task %0d after the return of tag %0d", task_id, second_tag))
+    shader_hold_all = 0;
+    texture_hold_all = 0;
+    wait_drained(500, "returns sent twice");
+    expect_status(4'b1000, 4'b1000, $sformatf("after the return of tag %0d was sent twice", first_tag));
+  endtask
+
+  task automatic test_return_repeat();
+    prompt_environment();
+    power_on();
+    returned_twice(0);
+    returned_twice(1);
+  endtask
+
   // one-quad primitives
 
   task automatic measure_small(int stages);
@@ -2960,7 +3222,7 @@ module tps_tb;
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #(3.37);
-        forever #(10.0) tck = ~tck;
+        forever #(10.0) tck = ~tck && tck_running;
       end
     join_none
 
@@ -2975,9 +3237,12 @@ module tps_tb;
       "full": test_full();
       "reset": test_reset();
       "tap": test_tap();
+      "tap_update_edge": test_tap_update_edge();
       "bist": test_bist();
       "bist_fail": test_bist_fail();
+      "bist_busy_ports": test_bist_busy_ports();
       "order": test_order();
+      "return_repeat": test_return_repeat();
       "smallprims": test_smallprims();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

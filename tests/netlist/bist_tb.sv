@@ -110,7 +110,7 @@ module bist_tb;
     tap_dr(12, TEST_MODE_RESET);
     check(tap_out[11:0] === TEST_MODE_RESET, $sformatf("TEST_MODE after reset %h, expected %h", tap_out[11:0], TEST_MODE_RESET));
     tap_dr(12, TEST_MODE_START);
-    start_time = $realtime;
+    start_time = tap_update_time;
     check(tap_out[11:0] === TEST_MODE_RESET, $sformatf("TEST_MODE with the mask written %h, expected %h", tap_out[11:0],
                                                     TEST_MODE_RESET));
 

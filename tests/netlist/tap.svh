@@ -9,10 +9,13 @@
   // output argument bound to a bit select inside an automatic task.
   logic tap_tdo;
   logic [127:0] tap_out;
+  realtime tap_fall_time;
+  realtime tap_update_time;
 
   // tms and tdi change just after the falling edge, tdo is taken at the rising edge
   task tap_step(input logic tms_value, input logic tdi_value);
     @(negedge tck);
+    tap_fall_time = $realtime;
     #1;
     tms = tms_value;
     tdi = tdi_value;
@@ -43,6 +46,9 @@
     end
     tap_step(1'b1, 1'b0);
     tap_step(1'b0, 1'b0);
+
+    // the register takes the update at the falling edge of tck in Update-DR
+    tap_update_time = tap_fall_time;
   endtask
 
   task tap_ir(input logic [3:0] code);
