@@ -8,6 +8,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # changes at the start and end of every memory test while the macros are
 # clocked, so its own paths into the wrappers are timed in this mode, beside
 # the tck domain and both crossings.
+#
+# The instruction and TEST_MODE registers load on the falling edge of tck, in
+# Update-IR and Update-DR, as IEEE 1149.1 requires, so the paths from the
+# shift registers and the controller into them are half-period paths. tck is
+# defined with both edges and no exception covers them, so they are timed
+# like any other tck path.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -88,22 +88,26 @@ module tps_tap #(
     end
 
     // instruction register
+    // The shift stage moves on the rising edge of tck. The instruction is
+    // loaded on the falling edge in Update-IR, and set to IDCODE on the
+    // falling edge in Test-Logic-Reset, as IEEE 1149.1 requires.
     always @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             ir_shift <= 4'd0;
-            instruction <= IDCODE;
-        end else begin
-            if (state == CAPTURE_IR) begin
-                ir_shift <= 4'b0001;
-            end else if (state == SHIFT_IR) begin
-                ir_shift <= {tdi, ir_shift[3:1]};
-            end
+        end else if (state == CAPTURE_IR) begin
+            ir_shift <= 4'b0001;
+        end else if (state == SHIFT_IR) begin
+            ir_shift <= {tdi, ir_shift[3:1]};
+        end
+    end
 
-            if (state == TEST_LOGIC_RESET) begin
-                instruction <= IDCODE;
-            end else if (state == UPDATE_IR) begin
-                instruction <= ir_shift;
-            end
+    always @(negedge tck or negedge trst_n) begin
+        if (!trst_n) begin
+            instruction <= IDCODE;
+        end else if (state == TEST_LOGIC_RESET) begin
+            instruction <= IDCODE;
+        end else if (state == UPDATE_IR) begin
+            instruction <= ir_shift;
         end
     end
 
@@ -150,7 +154,10 @@ module tps_tap #(
     end
 
     // test mode register and done
-    always @(posedge tck or negedge trst_n) begin
+    // Written on the falling edge of tck in Update-DR, like the parallel
+    // output of any IEEE 1149.1 data register, so that start is in force
+    // while tck stays low after that edge.
+    always @(negedge tck or negedge trst_n) begin
         if (!trst_n) begin
             test_reg <= TEST_MODE_RESET;
             test_done <= 1'b0;
