@@ -95,6 +95,7 @@ module tps #(
     reg  [5:0]          sent_tag;
 
     // returns, tags and tasks
+    wire         lookup_valid;
     wire [5:0]   lookup_tag;
     wire         lookup_hit;
     wire [4:0]   lookup_slot;
@@ -104,8 +105,6 @@ module tps #(
     wire [5:0]   retire_tag;
     wire [4:0]   retire_slot;
     wire         tag_idle;
-    wire         return_idle;
-    wire         read_idle;
     wire         tret_credit_q;
     wire         srel_valid_q;
 
@@ -319,6 +318,7 @@ module tps #(
         .sent_tag       (sent_tag),
         .tag_free_valid (tag_free_valid),
         .tag_free_id    (tag_free_id),
+        .lookup_valid   (lookup_valid),
         .lookup_tag     (lookup_tag),
         .lookup_hit     (lookup_hit),
         .lookup_slot    (lookup_slot),
@@ -337,6 +337,7 @@ module tps #(
         .tret_valid   (tret_valid),
         .tret_data    (tret_data),
         .tret_credit  (tret_credit_q),
+        .lookup_valid (lookup_valid),
         .lookup_tag   (lookup_tag),
         .lookup_hit   (lookup_hit),
         .lookup_slot  (lookup_slot),
@@ -350,8 +351,7 @@ module tps #(
         .retire_valid (retire_valid),
         .retire_tag   (retire_tag),
         .retire_slot  (retire_slot),
-        .return_error (return_error),
-        .return_idle  (return_idle)
+        .return_error (return_error)
     );
 
     tps_task_table u_task_table (
@@ -372,8 +372,6 @@ module tps #(
         .srel_task    (srel_task),
         .srel_ready   (srel_ready),
         .tag_idle     (tag_idle),
-        .return_idle  (return_idle),
-        .read_idle    (read_idle),
         .back_idle    (back_idle)
     );
 
@@ -419,8 +417,7 @@ module tps #(
         .read_grant (read_grant),
         .read_data  (read_data),
         .last_valid (last_valid),
-        .last_slot  (last_slot),
-        .read_idle  (read_idle)
+        .last_slot  (last_slot)
     );
 
     tps_mbist u_mbist (

@@ -18,8 +18,7 @@ module tps_shader_read (
     input  wire [255:0] read_data,
 
     output wire         last_valid,
-    output wire [4:0]   last_slot,
-    output wire         read_idle
+    output wire [4:0]   last_slot
 );
 
     reg        port_valid;
@@ -129,7 +128,5 @@ module tps_shader_read (
     always @(posedge data_clk) begin
         srd_rdata <= read_data;
     end
-
-    assign read_idle = ~accepted & ~waiting & ~issued & ~selected;
 
 endmodule

@@ -14,6 +14,7 @@ module tps_tag_table (
     output reg        tag_free_valid,
     output reg  [5:0] tag_free_id,
 
+    input  wire       lookup_valid,
     input  wire [5:0] lookup_tag,
     output wire       lookup_hit,
     output wire [4:0] lookup_slot,
@@ -32,6 +33,7 @@ module tps_tag_table (
     wire [63:0] alloc_mask;
     wire [63:0] sent_mask;
     wire [63:0] retire_mask;
+    wire [63:0] taken_mask;
     wire [63:0] free_now;
     reg  [7:0]  group_any;
     reg  [23:0] group_first;
@@ -53,10 +55,13 @@ module tps_tag_table (
         end
     endfunction
 
-    // valid from allocation, sent from the treq transfer
+    // valid from allocation to the bank write of the return, sent from the
+    // treq transfer until the return is taken, so that every later copy of
+    // the return misses
     assign alloc_mask = {64{alloc_valid}} & (64'd1 << alloc_tag);
     assign sent_mask = {64{sent_valid}} & (64'd1 << sent_tag);
     assign retire_mask = {64{retire_valid}} & (64'd1 << retire_tag);
+    assign taken_mask = {64{lookup_valid & lookup_hit}} & (64'd1 << lookup_tag);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -64,7 +69,7 @@ module tps_tag_table (
             sent <= 64'd0;
         end else begin
             valid <= (valid | alloc_mask) & ~retire_mask;
-            sent <= (sent | sent_mask) & ~retire_mask;
+            sent <= (sent | sent_mask) & ~retire_mask & ~taken_mask;
         end
     end
 

@@ -22,8 +22,6 @@ module tps_task_table (
     input  wire       srel_ready,
 
     input  wire       tag_idle,
-    input  wire       return_idle,
-    input  wire       read_idle,
     output wire       back_idle
 );
 
@@ -178,6 +176,6 @@ module tps_task_table (
         end
     end
 
-    assign back_idle = &slot_free & tag_idle & return_idle & read_idle;
+    assign back_idle = &slot_free & tag_idle;
 
 endmodule

@@ -8,6 +8,7 @@ module tps_writeback (
     input  wire [271:0] tret_data,
     output reg          tret_credit,
 
+    output wire         lookup_valid,
     output wire [5:0]   lookup_tag,
     input  wire         lookup_hit,
     input  wire [4:0]   lookup_slot,
@@ -24,8 +25,7 @@ module tps_writeback (
     output wire [5:0]   retire_tag,
     output wire [4:0]   retire_slot,
 
-    output reg          return_error,
-    output wire         return_idle
+    output reg          return_error
 );
 
     reg           return_valid;
@@ -60,6 +60,7 @@ module tps_writeback (
     end
 
     // tag lookup on the way into the buffer
+    assign lookup_valid = return_valid;
     assign lookup_tag = return_data[261:256];
     assign push_meta = {~lookup_hit,
                         lookup_slot[0] ^ lookup_quad[0] ^ lookup_stage[0],
@@ -168,7 +169,5 @@ module tps_writeback (
         else
             tret_credit <= pop;
     end
-
-    assign return_idle = ~return_valid & ~head_valid;
 
 endmodule
