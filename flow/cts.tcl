@@ -531,9 +531,15 @@ foreach inst $spare_flops {
 }
 
 # constraints again, now against the tree
+# The estimate comes first, with the clocks propagated, since the port
+# budgets count from the register that the clock arrivals on these wires
+# pick.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
-estimate_parasitics -placement
+source flow/port_reference.tcl
+check_port_reference cts
 proc slack_line {corner} {
     format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
         [expr {1e12 * [sta::worst_slack_scene $corner max]}] \

@@ -12,8 +12,6 @@ foreach corner {ss ff} {
 set input [expr {[info exists ::env(TPS_ECO_INPUT)] ? $::env(TPS_ECO_INPUT) : "9_final"}]
 set output [expr {[info exists ::env(TPS_ECO_OUTPUT)] ? $::env(TPS_ECO_OUTPUT) : "10_eco"}]
 read_db $build/$input.odb
-set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
 source $platform/setRC.tcl
 set_dont_use $::env(TPS_DONT_USE)
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
@@ -29,10 +27,16 @@ proc slack_line {corner} {
 
 # extracted timing of the routed database
 # Its parasitics are read back rather than extracted again, since extraction
-# drops the router's patches from the database that is written later.
+# drops the router's patches from the database that is written later. They
+# come before the constraints, whose port budgets count from the register
+# that the clock arrivals on these wires pick, as in sign-off.
 foreach corner {ss ff} {
     read_spef -corner $corner $build/$input.spef
 }
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+source flow/port_reference.tcl
+check_port_reference eco
 foreach corner {ss ff} {
     puts "routed, [slack_line $corner]"
 }

@@ -28,9 +28,9 @@ STAMP_scan = flow/scan_swap.tcl $(TPS_COMMON)
 STAMP_place = flow/place.tcl flow/pin_sides.tcl $(TPS_COMMON)
 STAMP_report = flow/report_timing.tcl constraints/func.sdc $(TPS_COMMON)
 STAMP_stitch = flow/scan_stitch.tcl $(TPS_COMMON)
-STAMP_cts = flow/cts.tcl flow/clock_layers.tcl $(TPS_SDC)
-STAMP_route = flow/route.tcl flow/clock_layers.tcl $(TPS_SDC)
-STAMP_eco = flow/eco.tcl $(TPS_SDC)
+STAMP_cts = flow/cts.tcl flow/clock_layers.tcl flow/port_reference.tcl $(TPS_SDC)
+STAMP_route = flow/route.tcl flow/clock_layers.tcl flow/port_reference.tcl $(TPS_SDC)
+STAMP_eco = flow/eco.tcl flow/port_reference.tcl $(TPS_SDC)
 STAMP_views = flow/views.tcl constraints/views.sdc
 
 $(STAMPS)/%.sha256: FORCE | $(TPS_BUILD)/.dir

@@ -8,7 +8,7 @@ metal-eco: $(TPS_ECO_BUILD)/11_metal.gds
 # content stamp of the stage's own inputs, kept beside its outputs
 $(TPS_ECO_BUILD)/metal.sha256: FORCE
 	@mkdir -p $(TPS_ECO_BUILD)/logs $(TPS_ECO_BUILD)/reports
-	@sha256sum flow/metal_eco.tcl $(TPS_ECO_EDITS) constraints/flow.sdc > $@.new
+	@sha256sum flow/metal_eco.tcl flow/port_reference.tcl $(TPS_ECO_EDITS) constraints/flow.sdc > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:

@@ -14,8 +14,6 @@ foreach corner {ss ff} {
     read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
 }
 read_db $base/10_eco.odb
-set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -36,9 +34,15 @@ proc note {line} {
 }
 
 # timing of the base
+# The parasitics come before the constraints, whose port budgets count from
+# the register that the clock arrivals on these wires pick, as in sign-off.
 foreach corner {ss ff} {
     read_spef -corner $corner $base/10_eco.spef
 }
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+source flow/port_reference.tcl
+check_port_reference "metal eco"
 foreach corner {ss ff} {
     note "base, [slack_line $corner]"
 }

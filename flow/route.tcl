@@ -32,9 +32,16 @@ mark_clock_routing $block
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/8_congestion.rpt -verbose
+# The port budgets count from the register that the clock arrivals on these
+# wires pick, so the constraints are read again once the estimate is made
+# with the clocks defined and propagated.
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
-estimate_parasitics -global_routing
+source flow/port_reference.tcl
+check_port_reference route
 foreach corner {ss ff} {
     puts "global route, [slack_line $corner]"
 }
