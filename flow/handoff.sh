@@ -80,11 +80,21 @@ fi
 echo "PASS views, netlists and scan chain order"
 
 # timing reports and stand-alone constraints, one mode and corner a session
+# The func sessions also write the figures of the views' clock arcs. Figures
+# left from an earlier run are removed first, so that a failed session can't
+# leave the check below a stale pass.
+rm -f $build/reports/handoff_views_*.txt
 for mode in "${modes[@]}"; do
     for corner in "${corners[@]}"; do
         TPS_MODE=$mode TPS_CORNER=$corner $openroad flow/handoff_timing.tcl > $logs/handoff_${mode}_$corner.log 2>&1
         verdict $? "timing and constraints of $mode at $corner, see $logs/handoff_${mode}_$corner.log"
     done
+done
+
+# clock arcs of the views against sign-off
+for corner in "${corners[@]}"; do
+    python3 flow/check_views.py "$package/lib/tps_$corner.lib" $build/reports/handoff_views_$corner.txt > $logs/handoff_views_$corner.log 2>&1
+    verdict $? "clock arcs of tps_$corner.lib against func at $corner, see $logs/handoff_views_$corner.log"
 done
 
 python3 flow/tap_map.py doc/tap.rst rtl/tps_tap.v --commit "$commit" > "$package/tap_registers.txt"

@@ -202,4 +202,11 @@ foreach line $sdc {
 }
 close $stream
 write_figures $figures $build/reports/handoff_${mode}_$corner.figures
+
+# clock arcs of the views, for check_views.py
+if {$mode eq "func"} {
+    source flow/view_figures.tcl
+    view_figures clk {treq_valid srd_rdata[0]} {tret_data[85] srd_addr[5]} $build/reports/handoff_views_$corner.txt
+}
+
 puts "handoff $mode $corner: $moved port delays on virtual clocks, report and constraints written"

@@ -20,9 +20,15 @@ read_sdc constraints/views.sdc
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
-# clock tree delays go into the model once the tree is built
-if {[regexp {^[789]_} $input]} {
+# clock tree delays go into the model once the tree is built (stage 7 on)
+if {![regexp {^(\d+)_} $input -> stage_number]} {
+    error "views: stage $input has no number"
+}
+if {$stage_number >= 7} {
     set_propagated_clock [all_clocks]
+    puts "views: clocks propagated on $input"
+} else {
+    puts "views: ideal clocks on $input, before the tree, not for hand-off"
 }
 
 # extracted parasitics
