@@ -47,7 +47,7 @@ proc limit {name default} {
 set insertion_limit [limit TPS_INSERTION_LIMIT 350]
 set skew_limit [limit TPS_SKEW_LIMIT 80]
 set spread_limit [limit TPS_SPREAD_LIMIT [expr {0.05 * 1111}]]
-set trunk_limit [limit TPS_TRUNK_LIMIT 0.68]
+set trunk_limit [limit TPS_TRUNK_LIMIT 0.60]
 set failed 0
 
 proc verdict {pass text} {
@@ -56,6 +56,31 @@ proc verdict {pass text} {
         incr failed
     }
     puts "[expr {$pass ? "PASS" : "FAIL"}] $text"
+}
+
+# limits against the specification
+# The clock tree section gives them in prose, so a limit that drifts from it
+# shows here rather than as a tree that passes a stale figure.
+set spec [open doc/specification.rst]
+set text [string map {"\n" " "} [read $spec]]
+close $spec
+set stated {}
+foreach {name pattern} {
+    insertion {insertion at most (\d+) ps from the pin}
+    skew {skew at most (\d+) ps}
+    trunk {from pin to region tap, +([0-9.]+) ps/um over the longest route}
+} {
+    if {[regexp $pattern $text -> value]} {
+        dict set stated $name $value
+    }
+}
+foreach {name used} [list insertion $insertion_limit skew $skew_limit trunk $trunk_limit] {
+    if {![dict exists $stated $name]} {
+        verdict 0 "limit: the specification's $name limit not found"
+    } else {
+        verdict [expr {$used == [dict get $stated $name]}] \
+            "limit: $name $used, the specification's clock tree section gives [dict get $stated $name]"
+    }
 }
 
 # rising clock arrival at a pin in ps, late or early
