@@ -141,12 +141,13 @@ follow reset, so the texture unit's count must be set to 8 by the same
 Shader read ready
 -----------------
 
-``srd_ready`` is low only while the core is in reset and for one cycle after
-the block releases it, for one cycle after a shader read loses its bank group
-to a return write, and while the memory test holds the banks. It depends on
-the reads only through their contention, never on ``srd_last`` or the state
-of a slot, and contention alone never holds it low for two cycles in a row. The exact edges are given in the
-Shader reads section of the Interface chapter.
+``srd_ready`` is low only from the fall of ``rst_n`` through the third
+``clk`` edge after its rise, for one cycle after a shader read loses its bank
+group to a return write, and while the memory test holds the banks. It
+depends on the reads only through their contention, never on ``srd_last`` or
+the state of a slot, and contention alone never holds it low for two cycles
+in a row. The exact edges are given in the Shader reads section of the
+Interface chapter.
 
 Resets
 ------
@@ -161,14 +162,16 @@ neighbours' state for this block:
 * the shader's task state for this block, which expects the next task in slot
   0 and issues no read for a task from before the reset.
 
-The block releases its own reset two ``clk`` edges after ``rst_n`` rises.
-Until then every handshake output is low, and ``srd_ready`` stays low for one
-more cycle. The neighbours may release their resets earlier or later, since
-the block sends nothing that depends on them. A return sent while the block
-is in reset is ignored and gives no credit back.
+The block releases its own reset at the second ``clk`` edge after ``rst_n``
+rises. The handshake outputs, ``srd_ready`` among them, are low from the fall
+of ``rst_n`` through the third edge after its rise, so the first beat and the
+first read are accepted at the fourth edge. The neighbours may release their
+resets earlier or later, since the block sends nothing that depends on them.
+A return offered through the second edge after the rise is ignored and gives
+no credit back, and one at the third edge is taken.
 
-``trst_n`` resets only the TAP. It should be asserted at power-up, or TMS held
-high for five ``tck`` cycles, before the TAP is used.
+``trst_n`` resets only the TAP. It must be low at power-up. Later, five
+``tck`` cycles with ``tms`` high also reset the TAP.
 
 Test
 ----
@@ -220,7 +223,7 @@ item                           tester timing
                                2 ns of board delay
 ``trst_n``                     asynchronous, low at power-up
 TEST_MODE mask                 written in an update before the one that sets
-                               start, and unchanged while busy is 1
+                               start
 =============================  ================================================
 
 The sign-off modes hold ``test_mode`` and ``scan_en`` constant (both 1 in

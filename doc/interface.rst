@@ -44,7 +44,9 @@ port               dir    width  function
 ``scan_en``        in     1      1 during scan shift
 ``scan_in``        in     16     scan chain inputs
 ``scan_out``       out    16     scan chain outputs
-``tck``            in     1      TAP clock, 50 MHz, asynchronous to ``clk``
+``tck``            in     1      TAP clock, at most 50 MHz, asynchronous to
+                                 ``clk``, with ``clk`` at least a quarter of
+                                 the ``tck`` frequency
 ``tms``            in     1      TAP mode select
 ``tdi``            in     1      TAP data in
 ``tdo``            out    1      TAP data out, changes on the falling edge of ``tck``
@@ -198,15 +200,17 @@ bits                 field
 ===================  ===============================
 
 Requests leave in issue order: by task, then quad, then stage. Uncovered
-pixels are computed and sent like covered ones. A tag is any of the 64 tags
-that is not outstanding. A tag is outstanding from its request's transfer
-until its return has been written to the result store.
+pixels are computed and sent like covered ones. A tag is outstanding from its
+request's transfer until its return is taken. A tag is given to a new
+request only after the return of its previous request has been written to the
+result store.
 
 Sustained throughput at ``LANES`` = 4 is one request every two cycles,
 ``LANES`` = 2 every four cycles. The ingress link limits it when primitives are
 small: a primitive of Q quads and S stages needs Q + 2S beats against 2QS
 iterator cycles at four lanes, so the full rate holds for primitives of two or
-more quads, and a one-quad primitive runs at 2S/(2S + 1) of it.
+more quads, and a one-quad primitive runs at 2S/(2S + 1) of it. Each
+configuration packet costs 8 cycles of issue.
 
 Texture returns and credits
 ---------------------------
@@ -227,15 +231,20 @@ It sends no credits after reset. A return sent without a credit is
 undefined. Returns may come in any order and at most one per cycle.
 
 A return whose tag is outstanding is written to {slot, quad, stage} of its
-request, counted for its task in the cycle that it is written, and its tag
-becomes free. A return whose tag is not outstanding is dropped, its credit is
-returned, and the sticky ``error`` bit is set. Two returns for one task in
-the same or adjacent cycles are both counted.
+request and counted for its task in the cycle that it is written. A return
+whose tag is not outstanding is a stray. It is dropped, its credit is
+returned, and the sticky ``error`` bit is set. Two returns for one task in the
+same or adjacent cycles are both counted.
 
 A return taken at edge n is judged against the requests transferred at edge n
-or earlier whose returns had not been written by edge n. A return for a
-request that transfers after edge n is therefore a stray return, even if its
-tag is reused later.
+or earlier whose returns had not been taken before edge n. A return for a
+request that transfers after edge n is therefore a stray, even if its tag is
+reused later, and so is every later copy of a return.
+
+A return taken during the hold before a memory test's march or during the
+test is a stray, because the core is idle then. It sets ``error`` when it is
+taken, but it waits in the return buffer and is dropped, and gives its
+credit, only after the test.
 
 Release
 -------
@@ -271,47 +280,50 @@ depends on the reads only through their contention, and never on
 ==================  ==========================================================
 cause               ``srd_ready`` low
 ==================  ==========================================================
-core reset          from the fall of ``rst_n`` until the third rising edge of
-                    ``clk`` after its rise
+core reset          from the fall of ``rst_n`` through the third rising edge
+                    of ``clk`` after its rise
 lost contention     for one cycle, the cycle after the one in which a read
                     lost its contention
 memory test         from the second cycle of the hold before the march until
-                    the first cycle after the test
+                    the first cycle after the test, 2,572 cycles in all
 ==================  ==========================================================
 
-The first read after a reset can therefore be accepted at the fourth edge
-after ``rst_n`` rises. A read accepted at edge n that loses its contention
-holds ``srd_ready`` low between edges n + 1 and n + 2, so no read is accepted
-at edge n + 2. The read accepted at edge n + 1 waits behind it and, if it
-loses in its turn, holds ``srd_ready`` low between edges n + 3 and n + 4. Reads
-never lose in two consecutive cycles, so contention alone never holds
-``srd_ready`` low for two cycles in a row. While a memory test waits for the
-core to become idle, ``srd_ready`` behaves as in normal operation, and a read
-accepted in the first cycle of the hold is still served.
+A read accepted at edge n that loses its contention holds ``srd_ready`` low
+between edges n + 1 and n + 2, so no read is accepted at edge n + 2. The read
+accepted at edge n + 1 waits behind it and, if it loses in its turn, holds
+``srd_ready`` low between edges n + 3 and n + 4. Reads never lose in two
+consecutive cycles, so contention alone never holds ``srd_ready`` low for two
+cycles in a row. While a memory test waits for the core to become idle,
+``srd_ready`` behaves as in normal operation. Reads in flight do not delay the
+hold, and every read accepted before the hold or in its first cycle is served
+within it.
 
 A read flagged ``srd_last`` frees its slot if the slot has been released (its
-``srel`` transfer has happened) and has not been freed since. Any other read,
-including a repeated last read or a last read of an unreleased slot, returns
-the addressed words and frees nothing. A read of words that have not been
-written returns undefined data. The slot can be admitted again from the
+``srel`` transfer has happened) and has not been freed since. A last read
+accepted at the edge of the ``srel`` transfer counts as after it. Any other
+read, including a repeated last read or a last read of an unreleased slot,
+returns the addressed words and frees nothing. A read of words that have not
+been written returns undefined data. The slot can be admitted again from the
 cycle after the freeing read is accepted.
 
 Resets
 ------
 
 ``rst_n`` resets the core: every task, tag, credit, queue entry and the
-configuration. It is asserted asynchronously and released synchronously
-after two edges of ``clk``. From the fall of ``rst_n`` until two edges after
-its rise, the handshake outputs are low, so no transfer completes on any link.
-The rasterizer's link state, the texture unit's port for this block and the
+configuration. It is asserted asynchronously and released synchronously at
+the second edge of ``clk`` after it rises. Any low pulse of ``rst_n``, even
+one shorter than a ``clk`` cycle, resets the core, and ``clk`` need not run
+while ``rst_n`` is low. The handshake outputs are low from the fall of
+``rst_n`` through the third edge after its rise, so no transfer completes on
+any link until then, and the first beat and the first read are accepted at
+the fourth edge. A return offered through the second edge after the rise is
+ignored and gives no credit back, and one at the third edge is taken. The
+rasterizer's link state, the texture unit's port for this block and the
 shader's task state for this block must be reset by the same ``rst_n``: after
 reset the first ingress beat must be the first beat of a packet, the texture
 unit must hold 8 credits and no outstanding request, and the shader must
 expect the next task in slot 0 and issue no read for a task from before the
-reset. The first cycle in which a handshake output is high is a normal
-cycle, and a transfer in it is taken. A return offered on ``tret_valid`` from
-the fall of ``rst_n`` until two edges after its rise is ignored, and gives no
-credit back, since the texture unit holds no outstanding request then.
+reset.
 
 The SRAMs are not cleared by ``rst_n``. The coefficient store keeps what was
 written before a reset, but a coefficient packet that was still queued or
@@ -335,16 +347,21 @@ The memory test runs March C- on all eleven SRAMs in parallel at the core
 clock. Its register map and sequence are in the TAP register map chapter. A
 test is started by a rising edge of the ``start`` bit of the TEST_MODE
 register. The core takes the start only when it is idle: no tag outstanding,
-no slot held, no task begun and no request in flight. While a start waits for
-idle, the block begins no new task. A task that has been admitted runs to its
-end, packets ahead of the next task's first quad are processed, and later
-beats wait in the ingress queue, so ``rast_ready`` falls once the queue is
-full. The other ports work normally, so the shader must read and free every
-released task before the test can start. While the test runs, ``rast_ready``,
-``srd_ready``, ``tret_credit`` and ``srel_valid`` are low. After the test the
-SRAMs hold test data, so ``rst_n`` and fresh coefficients are needed before
-functional use. Beats left in the queue are taken once the test ends, and
-their results are meaningless until that reset.
+no slot held, no task begun and no request in flight. Shader reads and stray
+returns are no part of this condition. While a start waits for idle, the
+block begins no new task. A task that has been admitted runs to its end,
+packets ahead of the next task's first quad are processed, and later beats
+wait in the ingress queue, so ``rast_ready`` falls once the queue is full.
+The other ports work normally, so the shader must read and free every
+released task before the test can start. Once the core is idle, the test
+holds it for eight cycles before the march. From the second cycle of this
+hold until the first cycle after the test, ``rast_ready``, ``srd_ready``,
+``tret_credit`` and ``srel_valid`` are low. With an idle core, ``srd_ready``
+falls about 12 cycles after the falling edge of ``tck`` in the Update-DR that
+sets ``start``. After the test the SRAMs hold test data, so ``rst_n`` and
+fresh coefficients are needed before functional use. Beats left in the queue
+are taken once the test ends, and their results are meaningless until that
+reset.
 
 If ``rst_n`` falls while a test waits or runs, the test stops, and ``done`` is
 set with ``aborted``. If ``start`` is still 1 when ``rst_n`` rises, no new test

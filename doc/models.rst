@@ -31,12 +31,15 @@ issued and returned counts and the closed bit, the release queue, and the
 shader with its release handshake and last reads.
 
 The texture unit can also send a return whose tag is not outstanding, at any
-time it holds a credit. The shader can send a last read for any slot that it
-does not hold, which covers both a repeated last read and a last read of a
-task not yet released. ``rst_n`` can fall once in any state of a path. It
-clears the block, the texture unit's port, the link and the shader's task
-count together. The state after it equals the reset state, so one reset per
-path covers a reset in every state.
+time it holds a credit. A tag is outstanding from the transfer of its request
+until its return is taken by the lookup on entry to the return buffer, so such
+a return may also be a second copy of a return that still waits in the buffer.
+Only the credits limit the number of such copies. The shader can send a last
+read for any slot that it does not hold, which covers both a repeated last
+read and a last read of a task not yet released. ``rst_n`` can fall once in
+any state of a path. It clears the block, the texture unit's port, the link
+and the shader's task count together. The state after it equals the reset
+state, so one reset per path covers a reset in every state.
 
 ============================  =====  ========================================
 size                          value  reason
@@ -149,13 +152,13 @@ Results
 ==========  ==========  ===========  =========  ===========
 model       states      rules fired  run time   state size
 ==========  ==========  ===========  =========  ===========
-messages    2,250,368   13,346,080   31 s       196 bits
-pipeline    5,233,072   28,328,496   130 s      172 bits
+messages    2,423,840   14,392,160   25 s       196 bits
+pipeline    5,233,072   28,328,496   79 s       172 bits
 ==========  ==========  ===========  =========  ===========
 
 Both models end with no error. Run times are on four threads, and
 translation and compilation add a few seconds per model. ``make -C model
-variants`` takes about 90 s in all.
+variants`` takes about 35 s in all.
 
 A message model with three tags had 31 million states and ran for 9 minutes,
 so it was cut to two tags. The first pipeline model (ingress queue 3, lane
@@ -176,6 +179,13 @@ The models changed or confirmed these rules of the design.
   the valid bit, set by the request issue at the transfer. A tag table that
   accepts any allocated tag takes a return naming a tag whose request still
   waits in the block (variant 4 of the message model).
+* A tag stops being outstanding when its return is taken. A hit of the lookup
+  on entry to the return buffer clears the sent bit, while the valid bit stays
+  set until the bank write so that the tag is not handed out again before
+  then. Every later copy of the return misses and is dropped. If the sent bit
+  is cleared only at the bank write, a copy that arrives while the first one
+  still waits in the buffer hits as well, and it is written into the same word
+  again and counted as a second return (variant 5).
 * The tag of a return is looked up when the return enters the return
   buffer, and the entry keeps the drop decision and {slot, quad, stage}. A
   lookup at the buffer head takes a bogus return for the return of a request
@@ -240,6 +250,7 @@ messages 2             last read frees any slot that is not   dispatch into a fr
                        free
 messages 3             tag lookup at the buffer head          bogus return written
 messages 4             tag outstanding from allocation        bogus return written
+messages 5             tag outstanding until the bank write   copy of a taken return written
 pipeline 1             no coefficient conflict check          coefficient out of link order
 pipeline 2             no per-task configuration copy         wrong stage count at dispatch
 pipeline 3             configuration waits for the task end   deadlock
@@ -271,6 +282,8 @@ counterexample, and the outcome is what the design must show.
      - return dropped with a ``tret_credit`` pulse and ``error`` set, and the request's own return after the transfer is written
    * - return naming the only free tag, sent while 63 tags are outstanding and just before the request that takes that tag is issued
      - bogus return dropped and ``error`` set, the request's own return is written and counted
+   * - second copy of a return, sent while the first copy still waits in the return buffer behind other returns
+     - copy dropped with a ``tret_credit`` pulse and ``error`` set, the word is written once and the task is released only after all its returns are written
    * - ``srd_last`` read of an admitted task that is not released
      - data returned, nothing freed, the task is released and freed normally later
    * - quad waiting for admission, then a coefficient packet for its {primitive, 0}

@@ -110,19 +110,24 @@ either overlap or the smaller one falls entirely below the rounding point.
 Tags, returns and the count loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tag table holds 64 entries {valid, slot, quad, stage}. 64 tags cover a
-texture latency of 128 cycles at one request every two cycles.
+The tag table holds 64 entries {valid, slot, quad, stage}. A tag is valid
+from its allocation at dispatch until the bank write of its return, and a
+sent bit marks it outstanding from its request's transfer until its return is
+taken. 64 tags keep the full rate at four lanes up to a texture latency of
+114 cycles from a request's transfer to its return, because each tag is also
+held 14 cycles inside the block.
 
 Returns are registered at the north edge and enter an eight-entry buffer. The
-tag is looked up as a return enters the buffer. A return whose tag is not
-valid is dropped there, its credit is given back and the error flag is set. The
-head of the buffer writes its four words into the four banks of its group,
-and in the same cycle the task table adds one to the slot's return count and
-compares the new count with the slot's issued count. A slot that is closed and
-whose count matches is complete, and enters the release queue in the next
-cycle. The increment, the compare and the bank write share one cycle because
-a second return for the same slot may follow in the next cycle, and a
-pipelined count would need a bypass that the compare would then have to
+tag is looked up as a return enters the buffer, and a hit clears the sent
+bit, so a later copy of the return misses. A return whose tag is not
+outstanding is dropped there, its credit is given back and the error flag is
+set. The head of the buffer writes its four words into the four banks of its
+group, and in the same cycle the task table adds one to the slot's return
+count and compares the new count with the slot's issued count. A slot that is
+closed and whose count matches is complete, and enters the release queue in
+the next cycle. The increment, the compare and the bank write share one
+cycle because a second return for the same slot may follow in the next cycle,
+and a pipelined count would need a bypass that the compare would then have to
 include anyway.
 
 The release queue offers completed slots on ``srel`` in completion order. A
@@ -543,8 +548,11 @@ run                         purpose
 ``test=reset``              each reset alone in mid-traffic, access in the first cycle
 ``test=tap``                TAP instructions
 ``test=bist``               memory test pass, start during traffic, reset during a test
+``test=tap_update_edge``    memory test started with ``tck`` stopped low after Update-DR
+``test=bist_busy_ports``    hold on time under shader reads and stray returns
 ``test=bist_fail``          every macro with a stuck bit, failures reported under each mask
 ``test=order``              configuration, coefficient, release and free ordering cases
+``test=return_repeat``      a return sent twice, also behind bank contention
 ``test=smallprims``         one-quad primitives at their reduced rate
 ==========================  ===========================================================
 
@@ -558,11 +566,22 @@ RTL freeze
 
 The RTL is frozen at commit a9f48db, the RTL of the first routed runs. A
 later change to ``rtl/`` needs a reason from a report, a review finding or a
-failing test, given in its commit message and in a run record. The one
-change since is finding F1 of the release 1.0 review: the IDCODE's version,
-part number and manufacturer fields became parameters of ``tps`` for release
-1.1, with their values unchanged, and the synthesized netlist of the TAP is
-the same.
+failing test, given in its commit message and in a run record. The changes
+since are these:
+
+=======  ==================================================  ==================
+release  change                                              failing bench run
+=======  ==================================================  ==================
+1.1      IDCODE version, part number and manufacturer as     (none, finding F1
+         parameters of ``tps``, values unchanged, the TAP's  of the release 1.0
+         synthesized netlist the same                        review)
+1.2      TEST_MODE and the instruction register loaded on    ``tap_update_edge``
+         the falling edge of ``tck``
+1.2      the memory test's idle condition leaves out shader  ``bist_busy_ports``
+         reads and stray returns
+1.2      a tag stops being outstanding when its return is    ``return_repeat``
+         taken, so a repeated return is a stray
+=======  ==================================================  ==================
 
 Release
 -------

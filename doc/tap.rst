@@ -11,12 +11,14 @@ that cross between the two clocks are the ones named in this chapter.
 in every state and is 0 outside Shift-IR and Shift-DR, because the pin has no
 tri-state driver. Data registers shift least significant bit first, so bit 0
 leaves on ``tdo`` first. Capture-IR loads 4'b0001 into the instruction
-register.
+register's shift stage, and the instruction is loaded from it on the falling
+edge of ``tck`` in Update-IR.
 
-``trst_n`` low, or the Test-Logic-Reset state, selects IDCODE and returns
-TEST_MODE and the done bit of STATUS to their reset values. Neither touches
-the core or a running memory test. While ``test_mode`` is 1 the start and
-mask fields reach the core with their reset values, whatever TEST_MODE holds.
+``trst_n`` low, or the falling edge of ``tck`` in Test-Logic-Reset, selects
+IDCODE and returns TEST_MODE and the done bit of STATUS to their reset values.
+Neither touches the core or a running memory test. While ``test_mode`` is 1
+the start and mask fields reach the core with their reset values, whatever
+TEST_MODE holds.
 
 Instructions
 ------------
@@ -52,8 +54,9 @@ not a JEP106 code. The GPU owner supplies both through the parameters
 ``IDCODE_PART`` and ``IDCODE_MANUFACTURER`` of ``tps``, which passes them to
 the TAP.
 
-TEST_MODE holds the memory test controls. Capture-DR loads its current value
-and Update-DR writes it.
+TEST_MODE holds the memory test controls. Capture-DR loads its current value,
+and the falling edge of ``tck`` in Update-DR writes it, so a written start is
+in force from that edge even if ``tck`` then stops low.
 
 ===========  ======  ======  ===================================================
 bits         field   reset   function
@@ -64,7 +67,7 @@ bits         field   reset   function
 ===========  ======  ======  ===================================================
 
 The register resets to 12'hFFE. The mask must be written in an update before
-the one that sets start, and must not change while a test waits or runs.
+the one that sets start.
 
 RESULT captures one 9-bit field for each macro. It captures zeros until the
 done bit of STATUS is set.
@@ -126,26 +129,36 @@ A tester runs the test as follows:
    step 3, or at step 2 to change the mask.
 
 A start is taken on the rising edge of the start bit as seen in the ``clk``
-domain. The test first waits for the core to become idle (no tag outstanding,
-every slot free, no task begun, iterator and request path empty). While it
-waits, the block begins no new task and the other ports work normally, so
-traffic already in the block can drain. Beats that arrive meanwhile wait in
-the ingress queue. The holds are released when the test ends, and the block
-then takes the queued beats, but their results are meaningless because the
-test has overwritten the coefficients, so ``rst_n`` must follow the test. Once the core is idle the release, credit, admission and
-shader read paths are also held for eight cycles, so that reads already
-accepted leave the banks, and the march then takes the macros. The holds are
-released when the test ends.
+domain, and the mask is sampled then. The test first waits for the core to
+become idle (no tag outstanding, every slot free, no task begun, iterator and
+request path empty). Shader reads and stray returns are no part of this
+condition. While the test waits, the block begins no new task and the other
+ports work normally, so traffic already in the block can drain. Beats that
+arrive meanwhile wait in the ingress queue.
 
-With an idle core the test takes 2,583 ``clk`` cycles from the rise of start
-at the synchronizer to done, and done is seen in STATUS about 146 ``tck`` cycles (2.9 us at 50 MHz)
-after the Update-DR that set start.
+Once the core is idle, the ingress, release, return buffer, admission and
+shader read paths are held, and after eight cycles of this hold the march
+takes the macros. Reads accepted before the hold or in its first cycle leave
+the banks within it. Returns taken during the hold or the test are strays,
+because the core is idle. Each sets the error bit when it is taken but waits
+in the return buffer, and is dropped and gives its credit after the test.
+The holds are released when the test ends, and the block then takes the
+queued beats, but their results are meaningless because the test has
+overwritten the coefficients, so ``rst_n`` must follow the test.
+
+Times are counted from the falling edge of ``tck`` in the Update-DR that sets
+start. With an idle core the hold begins at the eleventh ``clk`` edge after
+it, whatever the shader reads and stray returns do, and ``srd_ready`` falls
+at the twelfth. The core sets done at the 2,583rd ``clk`` edge, and done
+reaches STATUS about 145 ``tck`` cycles (2.9 us at 50 MHz) after the Update-DR
+edge.
 
 =====================================  ==================================
 phase                                  ``clk`` cycles
 =====================================  ==================================
 start synchronizer and edge register   3
-wait for idle                          at least 8
+wait for idle                          at least 8, and at most 3 after
+                                       the core is idle
 hold before the march                  8
 march                                  2,560
 last compare into the fail flags       4
@@ -181,7 +194,7 @@ start written as 1 while busy is 1             ignored
 start rises while ``rst_n`` is low             ignored, done never sets, so
                                                start must be written as 0
                                                and then 1 again
-start written as 0 while a test runs           the test runs to its end, and
+start written as 0 while a test waits or runs  the test runs to its end, and
                                                done does not reach STATUS
 mask written while a test waits or runs        takes effect at the next start
 ``trst_n`` or Test-Logic-Reset during a test   the test runs to its end, its

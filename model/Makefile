@@ -4,7 +4,7 @@ THREADS ?= 4
 BUILD ?= $(abspath ../build/model)
 
 MODELS := messages pipeline shader_read
-MESSAGE_VARIANTS := 1 2 3 4
+MESSAGE_VARIANTS := 1 2 3 4 5
 PIPELINE_VARIANTS := 1 2 3 4 5 6 7
 SHADER_READ_VARIANTS := 1 2
 

@@ -1,4 +1,4 @@
--- VARIANT 0 is the design. Variants 1 to 4 are rejected alternatives, kept so that
+-- VARIANT 0 is the design. Variants 1 to 5 are rejected alternatives, kept so that
 -- make variants can show each of them failing.
 const
   VARIANT : 0;
@@ -200,7 +200,8 @@ begin
   return n;
 end;
 
--- variant 4 counts a tag as outstanding from allocation instead of from its treq transfer
+-- a tag is outstanding from its treq transfer until its return is taken
+-- variant 4 counts it from allocation instead
 function outstanding_tag(t : tag_t) : boolean;
 begin
   return tags[t].valid & (tags[t].sent | VARIANT = 4);
@@ -220,6 +221,8 @@ begin
   return n;
 end;
 
+-- a hit takes the return and clears sent, valid stays until the bank write
+-- variant 5 leaves sent set until the bank write
 procedure tag_lookup(var entry : return_t);
 begin
   entry.drop := !outstanding_tag(entry.tag);
@@ -231,6 +234,9 @@ begin
     entry.slot := tags[entry.tag].slot;
     entry.quad := tags[entry.tag].quad;
     entry.stage := tags[entry.tag].stage;
+    if VARIANT != 5 then
+      tags[entry.tag].sent := false;
+    end;
   end;
 end;
 
@@ -428,9 +434,10 @@ ruleset t : tag_t do
     undefine tu_id[t];
   end;
 
+  -- any tag it does not hold, including a copy of a return still in the buffer
   rule "texture unit sends a tag that is not outstanding"
     tu_credit > 0
-    & !(tags[t].valid & tags[t].sent)
+    & !tu_valid[t]
   ==>
   begin
     push_return(t, true);

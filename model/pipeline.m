@@ -432,7 +432,9 @@ do
       undefine buffer_slot[buffer_count];
     end;
 
+    -- lookup hit clears sent
     if return_valid then
+      tags[return_tag].sent := false;
       buffer_tag[buffer_count] := return_tag;
       buffer_slot[buffer_count] := lookup_slot;
       buffer_count := buffer_count + 1;
