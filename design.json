@@ -63,12 +63,9 @@
       "+test=full",
       "+test=reset",
       "+test=tap",
-      "+test=tap_update_edge",
       "+test=bist",
       "+test=bist_fail +sram_fail=u_",
-      "+test=bist_busy_ports",
       "+test=order",
-      "+test=return_repeat",
       "+test=smallprims"
     ]
   },

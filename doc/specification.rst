@@ -546,13 +546,15 @@ run                         purpose
 ``test=contention``         return writes against shader reads on one bank group
 ``test=full``               all tags outstanding, all slots held
 ``test=reset``              each reset alone in mid-traffic, access in the first cycle
-``test=tap``                TAP instructions
-``test=bist``               memory test pass, start during traffic, reset during a test
-``test=tap_update_edge``    memory test started with ``tck`` stopped low after Update-DR
-``test=bist_busy_ports``    hold on time under shader reads and stray returns
+``test=tap``                TAP instructions, and a memory test started with ``tck``
+                            stopped low after Update-DR (also ``test=tap_update_edge``)
+``test=bist``               memory test pass, start during traffic, reset during a test,
+                            hold on time under shader reads and stray returns (also
+                            ``test=bist_busy_ports``)
 ``test=bist_fail``          every macro with a stuck bit, failures reported under each mask
-``test=order``              configuration, coefficient, release and free ordering cases
-``test=return_repeat``      a return sent twice, also behind bank contention
+``test=order``              configuration, coefficient, release and free ordering cases,
+                            a return sent twice, also behind bank contention (also
+                            ``test=return_repeat``)
 ``test=smallprims``         one-quad primitives at their reduced rate
 ==========================  ===========================================================
 

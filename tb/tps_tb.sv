@@ -3236,12 +3236,24 @@ module tps_tb;
       "contention": test_contention();
       "full": test_full();
       "reset": test_reset();
-      "tap": test_tap();
+      "tap": begin
+        test_tap();
+        pulse_reset(3);
+        test_tap_update_edge();
+      end
       "tap_update_edge": test_tap_update_edge();
-      "bist": test_bist();
+      "bist": begin
+        test_bist();
+        pulse_reset(3);
+        test_bist_busy_ports();
+      end
       "bist_fail": test_bist_fail();
       "bist_busy_ports": test_bist_busy_ports();
-      "order": test_order();
+      "order": begin
+        test_order();
+        pulse_reset(3);
+        test_return_repeat();
+      end
       "return_repeat": test_return_repeat();
       "smallprims": test_smallprims();
       default: fail($sformatf("unknown test %s", test_name));
