@@ -52,7 +52,7 @@ for file in "${needed[@]}"; do
     if [[ ! -f $file ]]; then
         echo "missing $file"
         missing=1
-    elif [[ -f $database && ! $file -nt $database ]]; then
+    elif [[ -f $database && $file -ot $database ]]; then
         echo "$file is older than $database"
         missing=1
     fi
