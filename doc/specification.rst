@@ -588,7 +588,9 @@ release  change                                              failing bench run
 Release
 -------
 
-Release 1.1 is the database that ``make signoff`` built in run R18, at
+Release 1.2, run R19 at commit 10d8a45, is built but not signed off: it
+misses the clock slew limit on the falling-edge TAP registers. Release 1.1
+is the database that ``make signoff`` built in run R18, at
 commit e725f1c, with the spare cells and the metal-only ECO stage. Release
 1.0 is the database of run R16, at commit 7be5699. For each, the sign-off
 command gave SIGNOFF PASS, every own check passed on the same database,

@@ -25,6 +25,7 @@ R15  de90c42  sign-off     +7.7   0.0     -1.9   0         0    15,970    26 che
 R16  7be5699  sign-off     +7.7   0.0     +4.8   0         0    15,971    SIGNOFF PASS, 27 checks; release 1.0
 R17  a1488c0  sign-off     -23.5  -229.1  +1.9   0         0    16,066    FAIL on setup alone; ECO rounds made it worse
 R18  e725f1c  sign-off     +10.2  0.0     +1.7   0         0    16,066    SIGNOFF PASS, 27 checks; release 1.1
+R19  10d8a45  sign-off     +23.1  0.0     +4.7   0         0    16,042    FAIL on clocks alone: tck inverter slew 128 ps
 ===  =======  ===========  =====  ======  =====  ========  ===  ========  ===========================================
 
 Areas are the synthesized cell area with the macros (R01) and the design

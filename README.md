@@ -17,12 +17,34 @@ south-west corner).
 
 ## Status
 
-The block is signed off, and this is release 1.1: run R18, a clean clone of
-commit e725f1c, `make signoff` from an empty build folder. Release 1.0
-(run R16, commit 7be5699) is the release before it.
+Release 1.1 (run R18, commit e725f1c) is the signed-off release. Release
+1.2 is built but not signed off: run R19, a clean clone at commit 10d8a45,
+gave SIGNOFF FAIL on one check, clocks (slew 127.95 ps at TT against 60 ps
+on the 18 falling-edge TAP registers, which one synthesized `INVx1` on
+`tck` drives alone). Every other check passed, among them slack (setup
++23.1 ps, hold +4.7 ps), and `signoff run --release` passed 28 checks and
+failed on clocks alone. The miss stands in `signoff/pending`; the tree
+stage must size or buffer that inverter, and no run has tried it. All own
+checks passed on R19, and `make handoff TPS_RUN=R19` passed every step with
+the new check of the views against the sign-off timing
+(`runs/r19_release.rst`). Release 1.0 (run R16, commit 7be5699) is the
+release before 1.1.
+
+R19 carries three RTL mends, each with its failing bench test (the
+specification's RTL freeze section): TEST_MODE and the instruction register
+load on the falling edge of `tck`; shader reads and stray returns no longer
+hold off a memory test; a repeated texture return is a stray. It also
+carries three flow mends: the clock tree, routing, ECO and metal-only
+stages read the constraints after their parasitics and stop when the port
+reference differs (`flow/port_reference.tcl`); the views are written on
+propagated clocks and the hand-off checks their arcs against the sign-off
+timing (`flow/check_views.py`); the clock report holds the trunk to the
+specification's 0.60 ps/um and each of its limits to that section.
 
 | release | run | commit | sign-off | setup | hold | power | what it adds |
 |---|---|---|---|---|---|---|---|
+| 1.2 (not signed off) | R19 | 10d8a45 | SIGNOFF FAIL, 27 passed, clocks failed; `--release` 28 passed, clocks failed | +23.1 ps | +4.7 ps | 72.4 mW (estimate) | TAP update edge, memory test start, repeated returns, port reference in the flow, views on propagated clocks |
+
 | 1.1 | R18 | e725f1c | SIGNOFF PASS, 27 checks; `--release` 29 checks | +10.2 ps | +1.7 ps | 72.2 mW (estimate) | spare cells, metal-only ECO stage and its check, IDCODE fields as parameters |
 | 1.0 | R16 | 7be5699 | SIGNOFF PASS, 27 checks; `--release` 29 checks | +7.7 ps | +4.8 ps | 71.6 mW (estimate) | |
 
@@ -49,7 +71,7 @@ from the IDCODE fields made parameters with their values unchanged
 | hold, all modes, SS/TT/FF | slack 0 | +1.7 ps | R18, e725f1c, `signoff` slack |
 | clock insertion from the pin | 350 ps at every corner, 20 ps of it kept in reserve | 319.7 ps at SS, 223.6 ps at FF (met, 30.3 ps of room at SS) | R18, e725f1c, own clock report |
 | clock skew | 80 ps at every corner | 49.5 ps at SS, 33.7 ps at FF | R18, e725f1c, own clock report |
-| trunk, pin to region tap | 0.68 ps/um | 0.58 ps/um | R18, e725f1c, own clock report |
+| trunk, pin to region tap | 0.60 ps/um | 0.58 ps/um (R18, against 0.68 then); 0.58 ps/um in R19 | R18, e725f1c; R19, 10d8a45, own clock report |
 | clock slew at TT | 60 ps | 42.7 ps, no pin over | R18, e725f1c, `signoff` clocks |
 | SLVT share | 25% of cells | 9.9% | R18, e725f1c, own target check |
 | utilization | 54% at the start | 53.7% at floorplan, 55.2% routed | R18, e725f1c, own floorplan and target checks |
@@ -64,11 +86,10 @@ Power and IR figures rest on the typical-only SRAM model and the stated
 1.5 mW per macro, so they are estimates. The IR figure holds only for the
 bump sites that the specification's power grid section gives (a 50 um grid
 for each rail, VSS 25 um from VDD, centred on the block), which the
-integration notes ask of the GPU's bump map. The figures above come from
-R18 at commit e725f1c, and `runs/signoff.csv` holds its recorded figures
-(`runs/r18_release.rst`) beside those of the IDCODE trial. Since e725f1c
-the flow has changed only in the ECO stage's dating of the files that it
-passes on unchanged, and the trial's edit list has gained its hold repair.
+integration notes ask of the GPU's bump map. The targets table's figures
+come from R18 at commit e725f1c (`runs/r18_release.rst`), except where a
+row names R19. `runs/signoff.csv` now holds R19's recorded figures (commit
+10d8a45) beside those of the IDCODE trial on R18.
 
 What changed since the first full passes (R07, R09), each at its cause:
 
@@ -162,6 +183,19 @@ Release 1.1 (R18, commit e725f1c):
   is not removed.
 
 Not covered, and known:
+
+- Release 1.2 (R19) misses the clock slew limit on the 18 falling-edge TAP
+  registers (127.95 ps against 60 ps at TT); see `signoff/pending`. The
+  targets table, the picture and the integration notes' figures are still
+  those of R18, the signed-off release; R19's are in
+  `runs/r19_release.rst` and `runs/signoff.csv`.
+- The IDCODE trial's patch and edit list (`eco/`, `make trial-source
+  trial-synth metal-eco trial-signoff`) were made for R18's database and
+  run at commit de2d318 with that database; they do not apply to R19's
+  RTL and layout, and stay outside the build and CI.
+- The bench cannot tell the falling-edge load of the instruction register
+  from the earlier rising-edge load at the ports; only TEST_MODE's edge has
+  a test (`tap_update_edge`).
 
 - Release 1.1 keeps thin hold margins at FF on the inputs from the texture
   unit (1.7 ps in func mode, 3.4 ps in shift mode on `tret_data[85]`),
