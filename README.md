@@ -32,7 +32,7 @@ release before 1.1.
 
 R19 carries three RTL mends, each with its failing bench test (the
 specification's RTL freeze section): TEST_MODE and the instruction register
-load on the falling edge of `tck`; shader reads and stray returns no longer
+load on the falling edge of `tck`; shader reads and stray returns do not
 hold off a memory test; a repeated texture return is a stray. It also
 carries three flow mends: the clock tree, routing, ECO and metal-only
 stages read the constraints after their parasitics and stop when the port
