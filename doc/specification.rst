@@ -309,6 +309,11 @@ each for at most 24 clock pins within 36 um, and no leaf cluster's box may
 overlap a macro. A tap buffer serves at most five leaves within 40 um. Each
 SRAM clock pin has a leaf buffer of its own on the nearest region net.
 
+The test clock has the tree builder's tree. The builder stops at the inverter
+through which synthesis clocks the falling-edge TAP registers, so that
+inverter is sized to ``INVx8`` and drives their clock pins as a leaf buffer
+does. The clock slew at every clock pin is at most 60 ps at TT.
+
 The budget of the latest path at SS is the following.
 
 ==========================  ========  ==========================================

@@ -3,8 +3,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set input [expr {[info exists ::env(TPS_STAGE)] ? $::env(TPS_STAGE) : "7_cts"}]
 
 source $platform/liberty_suppressions.tcl
-define_corners ss ff
-foreach corner {ss ff} {
+# TT for the clock slew alone, which the specification gives at TT
+define_corners ss ff tt
+foreach corner {ss ff tt} {
     foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*VT_[string toupper $corner]_nldm_2*.lib*]] {
         read_liberty -corner $corner $lib
     }
@@ -27,7 +28,7 @@ if {[regexp {^(8|9|10)_} $input]} {
     # the hand-off reads them
     file mkdir $build/reports
     write_spef $build/reports/${input}_clock_report.spef
-    foreach corner {ss ff} {
+    foreach corner {ss ff tt} {
         read_spef -corner $corner $build/reports/${input}_clock_report.spef
     }
 } else {
@@ -48,6 +49,7 @@ set insertion_limit [limit TPS_INSERTION_LIMIT 350]
 set skew_limit [limit TPS_SKEW_LIMIT 80]
 set spread_limit [limit TPS_SPREAD_LIMIT [expr {0.05 * 1111}]]
 set trunk_limit [limit TPS_TRUNK_LIMIT 0.60]
+set slew_limit [limit TPS_CLOCK_SLEW_LIMIT 60]
 set failed 0
 
 proc verdict {pass text} {
@@ -69,12 +71,13 @@ foreach {name pattern} {
     insertion {insertion at most (\d+) ps from the pin}
     skew {skew at most (\d+) ps}
     trunk {from pin to region tap, +([0-9.]+) ps/um over the longest route}
+    slew {clock slew at every clock pin is at most (\d+) ps at TT}
 } {
     if {[regexp $pattern $text -> value]} {
         dict set stated $name $value
     }
 }
-foreach {name used} [list insertion $insertion_limit skew $skew_limit trunk $trunk_limit] {
+foreach {name used} [list insertion $insertion_limit skew $skew_limit trunk $trunk_limit slew $slew_limit] {
     if {![dict exists $stated $name]} {
         verdict 0 "limit: the specification's $name limit not found"
     } else {
@@ -318,6 +321,40 @@ if {[llength $taps]} {
         [expr {$time / $distance}] [llength $taps] $time $distance $trunk_limit]
 } else {
     verdict 0 "trunk: no net carries the trunk rule"
+}
+
+# clock slew at TT
+# Every register clock pin of both clocks, on either edge, the SRAMs' among
+# them: a clock pin that no tree reaches shows here.
+set tt [list [sta::find_scene tt]]
+set slews {}
+foreach pin [all_registers -clock_pins] {
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set value [$vertex slew_scenes_string $edge $tt max 0 3]
+            if {![string is double -strict $value]} {
+                error "clock slew: no TT slew at [get_full_name $pin]: $value"
+            }
+            lappend slews [list $value [get_full_name $pin]]
+        }
+    }
+}
+if {[llength $slews]} {
+    set slews [lsort -real -decreasing -index 0 $slews]
+    foreach entry [lrange $slews 0 4] {
+        puts [format "  clock pin %-50s %6.1f ps at TT" [lindex $entry 1] [lindex $entry 0]]
+    }
+    set over 0
+    foreach entry $slews {
+        if {[lindex $entry 0] > $slew_limit} {
+            incr over
+        }
+    }
+    lassign [lindex $slews 0] worst name
+    verdict [expr {$worst <= $slew_limit}] [format "clock slew tt: %.1f ps at %s, %d of %d pin edges over, limit %.0f" \
+        $worst $name $over [llength $slews] $slew_limit]
+} else {
+    verdict 0 "clock slew: no register clock pin"
 }
 
 puts "clock report: $failed failed"

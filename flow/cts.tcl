@@ -413,6 +413,32 @@ foreach pin $macro_clocks {
     puts [format "%s clk on its own buffer in region %d" [[$pin getInst] getName] $region]
 }
 
+# test clock inverters
+# Synthesis clocks the falling-edge TAP registers through an inverter on tck,
+# and the tree builder buffers tck only up to that inverter's input, so the
+# inverter drives their clock pins alone. Every inverter that tck drives and
+# that drives clock pins is therefore given a leaf buffer's drive.
+set tck_inverters 0
+foreach iterm [[[$block findBTerm tck] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match INV* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_pins 0
+    foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+        if {[[$sink getMTerm] getIoType] eq "INPUT" && [[$sink getMTerm] getSigType] eq "CLOCK"} {
+            incr clock_pins
+        }
+    }
+    if {$clock_pins == 0} {
+        continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster INVx8_ASAP7_75t_L]
+    incr tck_inverters
+    puts [format "tck inverter %s: INVx8_ASAP7_75t_L for %d clock pins" [$inst getName] $clock_pins]
+}
+puts "tck inverters sized: $tck_inverters"
+
 # the test clock keeps the stock tree
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -clk_nets tck -buf_list {BUFx12f_ASAP7_75t_L} -sink_clustering_enable -apply_ndr none
