@@ -239,7 +239,8 @@ same or adjacent cycles are both counted.
 A return taken at edge n is judged against the requests transferred at edge n
 or earlier whose returns had not been taken before edge n. A return for a
 request that transfers after edge n is therefore a stray, even if its tag is
-reused later, and so is every later copy of a return.
+reused later, and so is a later copy of a return
+until a new request with its tag transfers.
 
 A return taken during the hold before a memory test's march or during the
 test is a stray, because the core is idle then. It sets ``error`` when it is

@@ -182,7 +182,8 @@ The models changed or confirmed these rules of the design.
 * A tag stops being outstanding when its return is taken. A hit of the lookup
   on entry to the return buffer clears the sent bit, while the valid bit stays
   set until the bank write so that the tag is not handed out again before
-  then. Every later copy of the return misses and is dropped. If the sent bit
+  then. Every later copy of the return misses and is dropped until a new
+  request with its tag transfers. If the sent bit
   is cleared only at the bank write, a copy that arrives while the first one
   still waits in the buffer hits as well, and it is written into the same word
   again and counted as a second return (variant 5).

@@ -119,7 +119,8 @@ held 14 cycles inside the block.
 
 Returns are registered at the north edge and enter an eight-entry buffer. The
 tag is looked up as a return enters the buffer, and a hit clears the sent
-bit, so a later copy of the return misses. A return whose tag is not
+bit, so a later copy of the return misses until a new request with its tag
+transfers. A return whose tag is not
 outstanding is dropped there, its credit is given back and the error flag is
 set. The head of the buffer writes its four words into the four banks of its
 group, and in the same cycle the task table adds one to the slot's return
