@@ -416,26 +416,40 @@ foreach pin $macro_clocks {
 # test clock inverters
 # Synthesis clocks the falling-edge TAP registers through an inverter on tck,
 # and the tree builder buffers tck only up to that inverter's input, so the
-# inverter drives their clock pins alone. Every inverter that tck drives and
-# that drives clock pins is therefore given a leaf buffer's drive.
-set tck_inverters 0
-foreach iterm [[[$block findBTerm tck] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {![string match INV* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set clock_pins 0
-    foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+# inverter drives their clock pins alone. Every inverter that tck reaches,
+# directly or through buffers, and that drives clock pins is therefore given
+# a leaf buffer's drive.
+proc clock_pin_count {net} {
+    set count 0
+    foreach sink [$net getITerms] {
         if {[[$sink getMTerm] getIoType] eq "INPUT" && [[$sink getMTerm] getSigType] eq "CLOCK"} {
-            incr clock_pins
+            incr count
         }
     }
-    if {$clock_pins == 0} {
-        continue
+    return $count
+}
+set tck_inverters 0
+set nets [list [[$block findBTerm tck] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            lappend nets [[$inst findITerm Y] getNet]
+        } elseif {[string match INV* $master]} {
+            set clock_pins [clock_pin_count [[$inst findITerm Y] getNet]]
+            if {$clock_pins > 0} {
+                $inst swapMaster [[ord::get_db] findMaster INVx8_ASAP7_75t_L]
+                incr tck_inverters
+                puts [format "tck inverter %s (%s): INVx8_ASAP7_75t_L for %d clock pins" [$inst getName] $master $clock_pins]
+            }
+        }
     }
-    $inst swapMaster [[ord::get_db] findMaster INVx8_ASAP7_75t_L]
-    incr tck_inverters
-    puts [format "tck inverter %s: INVx8_ASAP7_75t_L for %d clock pins" [$inst getName] $clock_pins]
 }
 puts "tck inverters sized: $tck_inverters"
 
