@@ -268,10 +268,7 @@ actually used are those of the floorplan run record.
 
 * The eight banks stand in the east half as two rows of four. Each row is two
   facing pairs, one macro of each pair mirrored so that the pin edges face a
-  shared channel of about 10 um, so no pin edge faces a die edge. The lower
-  row stands upside down, so that the clock pins of both rows, which lie at
-  the top of an upright macro, face rows where their clock buffers stand
-  within a few microns: between the two rows there is no room for a cell.
+  shared channel of about 10 um, so no pin edge faces a die edge.
 * A band of about 18 um above the bank block holds the return register,
   buffer and steering, and a band of about 14 um between the block and the
   east edge holds the read output register and the release logic.
@@ -311,7 +308,10 @@ free flops, so that gated and free flops pass the same number of stages.
 Below every gate and tap there is a single level of ``BUFx12f`` leaf buffers,
 each for at most 24 clock pins within 36 um, and no leaf cluster's box may
 overlap a macro. A tap buffer serves at most five leaves within 40 um. Each
-SRAM clock pin has a leaf buffer of its own on the nearest region net.
+SRAM clock pin has a leaf buffer of its own on the nearest region net. The
+lower row of banks has its clock pins in the pin channels, where no row
+lies, so their buffers stand up to 30 um away, and the wire from each SRAM's
+buffer to its pin runs on M6 and M7 like the region nets.
 
 The test clock has the tree builder's tree. The builder stops at the inverter
 through which synthesis clocks the falling-edge TAP registers, so that

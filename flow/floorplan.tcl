@@ -92,15 +92,11 @@ foreach step [list [expr {$macro_width + $channel}] $macro_width [expr {$macro_w
 set bank_left [snap [expr {$core_right - $east_band - [lindex $column_x end] - $macro_width}] $grid_x floor]
 set top_y [snap [expr {$core_top - $north_band - $macro_height}] $grid_y floor]
 set bottom_y [expr {$top_y - [snap $macro_height $grid_y]}]
-# The clock pin lies 0.3 um below the top of an upright macro. The lower row
-# stands upside down (MX and R180, pin edges as in the upper row), so that its
-# clock pins face the rows below it and not the 1.2 um between the two rows,
-# where no cell can stand: there the SRAM's own clock buffer stood up to 30 um
-# from the pin, and the pin's slew reached 63.2 ps at TT (R20).
 for {set pixel 0} {$pixel < 4} {incr pixel} {
+    set orientation [expr {$pixel % 2 ? "R0" : "MY"}]
     set x [expr {$bank_left + [lindex $column_x $pixel]}]
-    place_column [dict get $bank $pixel] $x $top_y [expr {$pixel % 2 ? "R0" : "MY"}]
-    place_column [dict get $bank [expr {$pixel + 4}]] $x $bottom_y [expr {$pixel % 2 ? "MX" : "R180"}]
+    place_column [dict get $bank $pixel] $x $top_y $orientation
+    place_column [dict get $bank [expr {$pixel + 4}]] $x $bottom_y $orientation
 }
 
 # coefficient SRAMs on the south edge, centred in the west half: a facing pair,
