@@ -309,9 +309,9 @@ Below every gate and tap there is a single level of ``BUFx12f`` leaf buffers,
 each for at most 24 clock pins within 36 um, and no leaf cluster's box may
 overlap a macro. A tap buffer serves at most five leaves within 40 um. Each
 SRAM clock pin has a leaf buffer of its own on the nearest region net. The
-lower row of banks has its clock pins in the pin channels, where no row
-lies, so their buffers stand up to 30 um away, and the wire from each SRAM's
-buffer to its pin runs on M6 and M7 like the region nets.
+lower row of banks has its clock pins in the gap between the two rows, where
+no cell stands, so their buffers stand up to 30 um away and their wires run
+on the lower layers.
 
 The test clock has the tree builder's tree. The builder stops at the inverter
 through which synthesis clocks the falling-edge TAP registers, so that

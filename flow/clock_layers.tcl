@@ -1,13 +1,12 @@
 # clock nets for global routing
 # Global routing puts a clock net on the lowest layers of its range, and marks
 # every net of a clock that timing knows as a clock net. The trunk, the region
-# nets, the nets from each clock gate and tap buffer to its leaves and the net
-# from each SRAM's own buffer to its clock pin are the clock nets, on M6 and
-# M7, and every other net of the tree is marked as a signal. The lower row of
-# banks has its clock pins in the pin channels, up to 30 um from the nearest
-# row where the buffer can stand, and on the lower layers that wire alone
-# took the pin's slew over 60 ps at TT. The router must therefore run before
-# the constraints are read.
+# nets and the nets from each clock gate and tap buffer to its leaves are the
+# clock nets, on M6 and M7, and every other net of the tree is marked as a
+# signal. The nets from the SRAMs' own buffers to their clock pins carry the
+# clock mark too, but global routing keeps any net that drives a clock pin on
+# the signal layers, so they run on the lower layers. The router must
+# therefore run before the constraints are read.
 proc mark_clock_routing {block} {
     foreach net [$block getNets] {
         set upper [expr {[string match clock_trunk_* [$net getName]] || [$net getName] eq "clk"}]

@@ -26,6 +26,7 @@ R16  7be5699  sign-off     +7.7   0.0     +4.8   0         0    15,971    SIGNOF
 R17  a1488c0  sign-off     -23.5  -229.1  +1.9   0         0    16,066    FAIL on setup alone; ECO rounds made it worse
 R18  e725f1c  sign-off     +10.2  0.0     +1.7   0         0    16,066    SIGNOFF PASS, 27 checks; release 1.1
 R19  10d8a45  sign-off     +23.1  0.0     +4.7   0         0    16,042    FAIL on clocks alone: tck inverter slew 128 ps
+R20  cc24d7a  sign-off     +20.7  0.0     +5.2   0         0    16,043    clocks pass (50.2 ps); own SRAM clock slew 63.2 ps
 ===  =======  ===========  =====  ======  =====  ========  ===  ========  ===========================================
 
 Areas are the synthesized cell area with the macros (R01) and the design

@@ -233,7 +233,7 @@ cell and macro area on the 3:2 outline); the die of 213.84 x 142.56 um
 (30,485 um2) meets it.
 
 The bench lets two control mutants survive, and both look equivalent at the
-ports: the shader read's second wait address (`tps_shader_read.v` line 93)
+ports: the shader read's second wait address (`tps_shader_read.v` line 92)
 is never reached, because a read enters the skid only behind a read that
 has just lost arbitration, and a loser always wins next (shown with a formal
 proof of the unit with its arbiter, and by the shader read model), and the
@@ -257,6 +257,7 @@ Verilog, KLayout, Python 3, and Debian's `rumur` for `make model`.
 | `make handoff TPS_RUN=name` | the package for the top level in `build/tps/handoff/` from the final database, its views and the sign-off report: GDS, LEF, Liberty, netlists, SPEF, one stand-alone SDC per mode and corner (each read back alone in OpenSTA), timing and IR reports, scan chain order, TAP register map and a MANIFEST |
 | `make metal-eco` | the metal-only ECO stage: applies the edit list `TPS_ECO_EDITS` (default `eco/idcode_version_2.eco`) to `build/tps/10_eco` with spare cells that are already placed, routes only the touched nets and writes `11_metal` with its GDS to `TPS_ECO_BUILD` (default `build/tps_idcode2`); the edit format is in `eco/README.rst` |
 | `TPS_BASE_DIR=build/tps TPS_RESULT_DIR=build/tps_idcode2 TPS_RESULT_STAGE=11_metal flow/check_metal_only.sh` | the metal-only check: the same instances, masters, locations and orientations in both databases, and a GDS unchanged on every base layer and inside every cell |
+| `tests/clock_slew/run.sh` | sets the `tck` inverter of the falling-edge TAP registers in `build/tps/10_eco` back to `INVx1` and passes only if the clock report then fails on its clock slew verdict alone |
 | `tests/metal_only/run.sh` | makes a result with a moved cell and one with an added cell from `build/tps/10_eco` and passes only if the metal-only check fails on both |
 | `make trial-source trial-synth metal-eco trial-signoff` | the IDCODE version 2 trial: a patched copy of the RTL and benches (`eco/idcode_version_2.patch`), its synthesis, the metal-only change, and `signoff run signoff/tps_idcode2.toml` on the result |
 | `$PYTHON_EXE flow/drc_windows.py GDS FOLDER...` | which of the die's 10 um windows the sign-off DRC draws in the given `drc` folders covered, and how many were never drawn |
