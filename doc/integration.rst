@@ -25,19 +25,19 @@ Clock
 
 ``clk`` is balanced with the texture unit's clock. The block's tree is built
 for an insertion delay of at most 350 ps from the pin and a skew of at most
-80 ps at every corner. As built in run R18 (release 1.1) it meets both.
+80 ps at every corner. As built in run R21 (release 1.2) it meets both.
 
 ==================================  ======  ==================  ==================
-figure                              limit   R18, SS             R18, FF
+figure                              limit   R21, SS             R21, FF
 ==================================  ======  ==================  ==================
-insertion, pin to latest register   350 ps  319.7 ps            223.6 ps
-skew                                80 ps   49.5 ps             33.7 ps
-register arrivals from the pin              243.7 to 293.1 ps   172.2 to 205.9 ps
-mean arrival at the port registers          264.3 ps            186.5 ps
+insertion, pin to latest register   350 ps  314.5 ps            222.3 ps
+skew                                80 ps   49.3 ps             36.7 ps
+register arrivals from the pin              237.1 to 286.4 ps   166.6 to 203.3 ps
+mean arrival at the port registers          258.8 ps            184.6 ps
 ==================================  ======  ==================  ==================
 
-The figures come from the clock report on the routed database of run R18
-(commit e725f1c) with extracted parasitics. Insertion is the latest arrival
+The figures come from the clock report on the routed database of run R21
+(commit b6e3d88) with extracted parasitics. Insertion is the latest arrival
 at a register with the late derate. Skew and the register arrivals take each
 register at the mean of its early and late arrival.
 
@@ -98,7 +98,7 @@ ports                                     dir     interface           budget
 paths from ``rst_n`` are bounded at one ``clk`` period and those from
 ``trst_n`` at half a ``tck`` period, and neither has a hold check.
 
-The TAP budgets count from the mean arrival of ``tck``. Run R18 judged every
+The TAP budgets count from the mean arrival of ``tck``. Run R21 judged every
 budget on its routed database, and all passed.
 
 Power
@@ -124,7 +124,7 @@ bump of each rail at every site, or a denser pattern that leaves no point of
 the block farther from a bump of either rail than these sites do. The top
 level's share of the drop comes on top of the block's.
 
-In run R18 the static drop was 1.87% on VDD and 1.89% on VSS, with the
+In run R21 the static drop was 1.87% on VDD and 1.88% on VSS, with the
 rails fed at these sites. Every IR figure rests on the typical-only SRAM
 model and 1.5 mW per macro, so it is an estimate.
 
@@ -177,7 +177,7 @@ Test
 ----
 
 Scan uses ``test_mode``, ``scan_en``, ``scan_in[15:0]`` and
-``scan_out[15:0]``. The 16 chains hold 602 or 603 flops each (run R18). Capture
+``scan_out[15:0]``. The 16 chains hold 602 or 603 flops each (run R21). Capture
 is launch-off-capture at the functional clock, with ``scan_en`` low for the
 at-speed pulses. The chain order and lockup latch locations, traced from the
 routed database, are in the hand-off package that ``make handoff`` builds.
@@ -249,10 +249,10 @@ level must not remove, resize or move them, nor buffer their tie nets. The
 figures. A logic fix after tape-out is made with ``make metal-eco`` on the
 block's routed database, and ``flow/check_metal_only.sh`` shows that only
 the metal layers changed, so the block's base layers stay those of the
-masks. Release 1.1 is run R18's database, and the figures above are its.
+masks. Release 1.2 is run R21's database, and the figures above are its.
 
 Rerouting in a metal change can move the reference edge of the port budgets
-by a few picoseconds (3.4 ps in the IDCODE trial on R18). The inputs from the
-texture unit have the least hold slack at FF (1.7 ps in func mode in R18), so
-a metal change should put spare buffers in front of those that come out
-under the step, as the trial's edit list does.
+by a few picoseconds (3.4 ps in the IDCODE trial on R18). In R21 the least
+hold slack at FF is +5.3 ps, on an internal scan path, so every input keeps
+at least that; a metal change should put spare buffers in front of any input
+that comes out under the step, as the IDCODE trial's edit list does.

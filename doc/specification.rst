@@ -597,11 +597,11 @@ release  change                                              failing bench run
 Release
 -------
 
-Release 1.2, run R19 at commit 10d8a45, is built but not signed off: it
-misses the clock slew limit on the falling-edge TAP registers. Release 1.1
-is the database that ``make signoff`` built in run R18, at
-commit e725f1c, with the spare cells and the metal-only ECO stage. Release
-1.0 is the database of run R16, at commit 7be5699. For each, the sign-off
+Release 1.2 is the database that ``make signoff`` built in run R21, at
+commit b6e3d88, with the three RTL mends above and the sized ``tck``
+inverter. Release 1.1 is the database of run R18, at commit e725f1c, with
+the spare cells and the metal-only ECO stage. Release 1.0 is the database
+of run R16, at commit 7be5699. For each, the sign-off
 command gave SIGNOFF PASS, every own check passed on the same database,
 ``signoff run --release`` passed on the same build, and the hand-off
 package was built from it.

@@ -11,75 +11,70 @@ behind an IEEE 1149.1 TAP.
 
 ![routed layout](runs/tps_final.png)
 
-The picture is the routed design of run R18, release 1.1 (banks in the east
+The picture is the routed design of run R21, release 1.2 (banks in the east
 half, the coefficient SRAMs on the south edge, the clock pin at the
 south-west corner).
 
 ## Status
 
-Release 1.1 (run R18, commit e725f1c) is the signed-off release. Release
-1.2 is built but not signed off: run R19, a clean clone at commit 10d8a45,
-gave SIGNOFF FAIL on one check, clocks (slew 127.95 ps at TT against 60 ps
-on the 18 falling-edge TAP registers, which one synthesized `INVx1` on
-`tck` drives alone). Every other check passed, among them slack (setup
-+23.1 ps, hold +4.7 ps), and `signoff run --release` passed 28 checks and
-failed on clocks alone. The miss stands in `signoff/pending`; the tree
-stage must size or buffer that inverter, and no run has tried it. All own
-checks passed on R19, and `make handoff TPS_RUN=R19` passed every step with
-the new check of the views against the sign-off timing
-(`runs/r19_release.rst`). Release 1.0 (run R16, commit 7be5699) is the
-release before 1.1.
+Release 1.2 (run R21, commit b6e3d88) is the signed-off release. R21, a
+clean clone built from an empty folder, gave SIGNOFF PASS with 28 checks in
+all five modes at SS, TT and FF: slack (setup +21.0 ps, hold +5.3 ps),
+clocks, electrical, IR, power, DRC, LVS, routing, placement, the grid,
+crossings, constraints, equivalence with the synthesized netlist and the
+RTL, gate-level simulation of all twelve bench runs, coverage and mutants.
+The own checks passed on the same database: clock report, target check,
+floorplan check (spare clusters included), and the netlist simulations of
+scan shift through all 16 chains, the four-state reset check, and the
+memory test and TAP with a clean pass and a failing macro.
+`signoff run signoff/tps.toml --release` passed 29 checks on the same
+build, the lock and the recorded figures among them, and `make handoff
+TPS_RUN=R21` built the package from it with every step passed
+(`runs/r21_release.rst`). `signoff/pending` is empty.
 
-R19 carries three RTL mends, each with its failing bench test (the
+Release 1.2 carries three RTL mends, each with its failing bench test (the
 specification's RTL freeze section): TEST_MODE and the instruction register
 load on the falling edge of `tck`; shader reads and stray returns do not
-hold off a memory test; a repeated texture return is a stray. It also
-carries three flow mends: the clock tree, routing, ECO and metal-only
-stages read the constraints after their parasitics and stop when the port
-reference differs (`flow/port_reference.tcl`); the views are written on
-propagated clocks and the hand-off checks their arcs against the sign-off
-timing (`flow/check_views.py`); the clock report holds the trunk to the
-specification's 0.60 ps/um and each of its limits to that section.
+hold off a memory test; a repeated texture return is a stray. It carries
+four flow mends: the clock tree, routing, ECO and metal-only stages read
+the constraints after their parasitics and stop when the port reference
+differs (`flow/port_reference.tcl`); the views are written on propagated
+clocks and the hand-off checks their arcs against the sign-off timing
+(`flow/check_views.py`); the clock report holds the trunk to the
+specification's 0.60 ps/um and each of its limits to that section; the
+tree stage sizes the `tck` inverter of the falling-edge TAP registers, and
+the clock report holds every register clock pin to 60 ps of slew at TT
+(`tests/clock_slew/run.sh` shows that verdict fail without the sizing).
+Release 1.1 (run R18, commit e725f1c) and release 1.0 (run R16, commit
+7be5699) are the releases before it.
 
 | release | run | commit | sign-off | setup | hold | power | what it adds |
 |---|---|---|---|---|---|---|---|
-| 1.2 (not signed off) | R19 | 10d8a45 | SIGNOFF FAIL, 27 passed, clocks failed; `--release` 28 passed, clocks failed | +23.1 ps | +4.7 ps | 72.4 mW (estimate) | TAP update edge, memory test start, repeated returns, port reference in the flow, views on propagated clocks |
-
+| 1.2 | R21 | b6e3d88 | SIGNOFF PASS, 28 checks; `--release` 29 checks | +21.0 ps | +5.3 ps | 72.4 mW (estimate) | TAP update edge, memory test start, repeated returns, port reference in the flow, views on propagated clocks, `tck` inverter sized |
 | 1.1 | R18 | e725f1c | SIGNOFF PASS, 27 checks; `--release` 29 checks | +10.2 ps | +1.7 ps | 72.2 mW (estimate) | spare cells, metal-only ECO stage and its check, IDCODE fields as parameters |
 | 1.0 | R16 | 7be5699 | SIGNOFF PASS, 27 checks; `--release` 29 checks | +7.7 ps | +4.8 ps | 71.6 mW (estimate) | |
 
-R18 gave SIGNOFF PASS with 27 checks passed in all five modes at SS, TT and
-FF: slack, electrical, clocks, IR, power, DRC, LVS, routing, placement, the
-grid, crossings, constraints, equivalence with the synthesized netlist and
-the RTL, gate-level simulation of all twelve bench runs, coverage and
-mutants. The own checks passed on the same database: clock report, target
-check, floorplan check (spare clusters included), and the netlist
-simulations of scan shift through all 16 chains, the four-state reset check,
-and the memory test and TAP with a clean pass and a failing macro.
-`signoff run signoff/tps.toml --release` then passed 29 checks on the same
-build, the lock and the 19 recorded figures among them, and `make handoff`
-built the package from it with every step passed (`runs/r18_release.rst`).
-`signoff/pending` is empty. The RTL is frozen at commit a9f48db, apart
-from the IDCODE fields made parameters with their values unchanged
-(release 1.1).
+The RTL is frozen at commit a9f48db, apart from the IDCODE fields made
+parameters with their values unchanged (release 1.1) and the three mends of
+release 1.2 (commits 2b1100f and 8bbf6a3).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput at 4 lanes | ratio 998 or more (500 requests per 1,000 cycles) | ratio 1,000 | R18, e725f1c, `signoff` goals |
-| standard cells | about 50,000 | 54,497 after synthesis, 57,421 routed (720 spare cells among them) | R18, e725f1c |
-| setup, all modes, SS/TT/FF | slack 0 | +10.2 ps | R18, e725f1c, `signoff` slack |
-| hold, all modes, SS/TT/FF | slack 0 | +1.7 ps | R18, e725f1c, `signoff` slack |
-| clock insertion from the pin | 350 ps at every corner, 20 ps of it kept in reserve | 319.7 ps at SS, 223.6 ps at FF (met, 30.3 ps of room at SS) | R18, e725f1c, own clock report |
-| clock skew | 80 ps at every corner | 49.5 ps at SS, 33.7 ps at FF | R18, e725f1c, own clock report |
-| trunk, pin to region tap | 0.60 ps/um | 0.58 ps/um (R18, against 0.68 then); 0.58 ps/um in R19 | R18, e725f1c; R19, 10d8a45, own clock report |
-| clock slew at TT | 60 ps | 42.7 ps, no pin over | R18, e725f1c, `signoff` clocks |
-| SLVT share | 25% of cells | 9.9% | R18, e725f1c, own target check |
-| utilization | 54% at the start | 53.7% at floorplan, 55.2% routed | R18, e725f1c, own floorplan and target checks |
+| throughput at 4 lanes | ratio 998 or more (500 requests per 1,000 cycles) | ratio 1,000 | R21, b6e3d88, `signoff` goals |
+| standard cells | about 50,000 | 54,721 after synthesis, 57,635 routed (720 spare cells among them) | R21, b6e3d88 |
+| setup, all modes, SS/TT/FF | slack 0 | +21.0 ps | R21, b6e3d88, `signoff` slack |
+| hold, all modes, SS/TT/FF | slack 0 | +5.3 ps | R21, b6e3d88, `signoff` slack |
+| clock insertion from the pin | 350 ps at every corner, 20 ps of it kept in reserve | 314.5 ps at SS, 222.3 ps at FF (met, 35.5 ps of room at SS) | R21, b6e3d88, own clock report |
+| clock skew | 80 ps at every corner | 49.3 ps at SS, 36.7 ps at FF | R21, b6e3d88, own clock report |
+| trunk, pin to region tap | 0.60 ps/um | 0.57 ps/um over 334.3 um | R21, b6e3d88, own clock report |
+| clock slew at TT | 60 ps | 50.2 ps on the 9,977 flop and latch clock pins (`signoff` clocks); 58.6 ps at the SRAM `u_bank5` (own clock report, estimate) | R21, b6e3d88 |
+| SLVT share | 25% of cells | 10.7% | R21, b6e3d88, own target check |
+| utilization | 54% at the start | 53.9% (floorplan check: synthesized cells at scan size and macros), 55.4% routed | R21, b6e3d88, own floorplan and target checks |
 | die area | 30,500 um2 | 30,485 um2 (213.84 x 142.56 um) | floorplan |
-| static IR drop | 2.4% at workload power | VDD 1.87%, VSS 1.89% | R18, e725f1c, `signoff` ir (estimate) |
-| power, sustained workload | | 72.2 mW (estimate) | R18, e725f1c, `signoff` power |
-| scan | 16 chains within one flop | 16 chains of 602 or 603 flops, 103 lockup latches for 104 subtrees | R18, e725f1c, own target check |
-| spare cells | 1% to 2% of the standard cells, every row within 24 um of a cluster | 720 cells (1.3% of the 57,421 routed), 45 clusters, farthest row point 22.0 um | R18, e725f1c, own floorplan check |
+| static IR drop | 2.4% at workload power | VDD 1.87%, VSS 1.88% | R21, b6e3d88, `signoff` ir (estimate) |
+| power, sustained workload | | 72.4 mW (estimate) | R21, b6e3d88, `signoff` power |
+| scan | 16 chains within one flop | 16 chains of 602 or 603 flops, 105 lockup latches for 106 subtrees | R21, b6e3d88, own target check |
+| spare cells | 1% to 2% of the standard cells, every row within 24 um of a cluster | 720 cells (1.2% of the 57,635 routed), 45 clusters, farthest row point 22.0 um | R21, b6e3d88, own floorplan check |
 | shader read latency | 4 cycles without contention | 3 cycles by design | bench |
 
 Power and IR figures rest on the typical-only SRAM model and the stated
@@ -87,9 +82,8 @@ Power and IR figures rest on the typical-only SRAM model and the stated
 bump sites that the specification's power grid section gives (a 50 um grid
 for each rail, VSS 25 um from VDD, centred on the block), which the
 integration notes ask of the GPU's bump map. The targets table's figures
-come from R18 at commit e725f1c (`runs/r18_release.rst`), except where a
-row names R19. `runs/signoff.csv` now holds R19's recorded figures (commit
-10d8a45) beside those of the IDCODE trial on R18.
+come from R21 at commit b6e3d88 (`runs/r21_release.rst`), and
+`runs/signoff.csv` holds R21's recorded figures.
 
 What changed since the first full passes (R07, R09), each at its cause:
 
@@ -178,46 +172,54 @@ Release 1.1 (R18, commit e725f1c):
 - The clock tree's gate and leaf stages have one budget of 128 ps (the
   specification's clock tree section), since the latest subtree, and with
   it the share between the gate's wire and the leaves' wires, changes from
-  run to run. R18's latest path took 85.1 ps and 41.1 ps, 126.2 ps in all.
+  run to run. R18's latest path took 85.1 ps and 41.1 ps, 126.2 ps in all,
+  and R21's 76.9 ps and 37.4 ps, 114.3 ps.
   The gate's wire that spans its subtree, the cause of the long gate stage,
   is not removed.
 
 Not covered, and known:
 
-- Release 1.2 (R19) misses the clock slew limit on the 18 falling-edge TAP
-  registers (127.95 ps against 60 ps at TT); see `signoff/pending`. The
-  targets table, the picture and the integration notes' figures are still
-  those of R18, the signed-off release; R19's are in
-  `runs/r19_release.rst` and `runs/signoff.csv`.
+- The SRAM clock pins of the lower bank row face the 1.2 um between the
+  two bank rows, where no cell stands, so their own clock buffers stand up
+  to 30 um away and their wires run on the lower layers. In R21
+  `u_bank5`'s pin read 58.6 ps at TT against the clock report's 60 ps, and
+  in R20, whose tree stage gave the same tree, 63.2 ps: the margin of 1.4 ps
+  comes from the router's detail, and the next run may miss it. The clock
+  mark put on these nets in R21 does not lift them to M6 and M7, because
+  global routing keeps a net into a clock pin on the signal layers. A trial
+  with the lower row upside down (R22, commit b16987e, not adopted) moved
+  the pins to face rows; its tree read 358.1 ps of insertion at SS on
+  global routes (`runs/r22_bank_row_trial.rst`). The sign-off command's
+  clocks check does not count SRAM pins (9,977 of the 9,988 register clock
+  pins), and the figure rests on the typical-only SRAM model, so it is an
+  estimate.
 - The IDCODE trial's patch and edit list (`eco/`, `make trial-source
   trial-synth metal-eco trial-signoff`) were made for R18's database and
-  run at commit de2d318 with that database; they do not apply to R19's
-  RTL and layout, and stay outside the build and CI.
+  run at commit de2d318 with that database; they do not apply to release
+  1.2's RTL and layout, and stay outside the build and CI.
 - The bench cannot tell the falling-edge load of the instruction register
   from the earlier rising-edge load at the ports; only TEST_MODE's edge has
   a test (`tap_update_edge`).
-
-- Release 1.1 keeps thin hold margins at FF on the inputs from the texture
-  unit (1.7 ps in func mode, 3.4 ps in shift mode on `tret_data[85]`),
-  while the sign-off's port reference register in shift mode lay between
-  168.4 and 171.8 ps over R18 and the three trial attempts. A metal change must
-  therefore expect to repair these inputs, as the IDCODE trial did. The
-  flow's hold repair adds no margin for that step. The trial's repair
-  covers a step of up to 3.46 ps, the largest seen; a larger one has not
-  been seen but is not excluded.
-
-- The DRC deck samples windows of the die. On R18's GDS the sign-off draw
-  and four more (`--seed 2` to `--seed 5`) passed and covered 174 distinct
-  windows of 330 (`flow/drc_windows.py`); the other 156 were not checked.
+- A metal change moves the sign-off's port reference register by a few
+  picoseconds (up to 3.46 ps in the IDCODE trial on R18, where the
+  reference in shift mode lay between 168.4 and 171.8 ps). Release 1.2's
+  least hold slack at FF is +5.3 ps, so every input from the texture unit
+  keeps at least that; release 1.1 had 1.7 ps on `tret_data[85]`. A step
+  larger than 5.3 ps has not been seen but is not excluded.
+- The DRC deck samples windows of the die. On R21's GDS only the sign-off
+  draw ran, 66 of 330 windows. On R18's GDS the sign-off draw and four more
+  (`--seed 2` to `--seed 5`) passed and covered 174 distinct windows of 330
+  (`flow/drc_windows.py`); no run has checked the other 156.
 - The flow repeats a run only up to the scan stitch: R18 and R17 had the
   same synthesized netlist and scan-stitched database byte for byte, but
   the tree stage's legalization
   mirrored one instance more in R18, and the routed databases differ
-  (+0.8 ps against -4.4 ps at SS). A later run of the same commit may end
-  with other figures.
+  (+0.8 ps against -4.4 ps at SS). R20 and R21 had tree stage logs equal
+  line for line and routed databases that differ (+20.7 against +21.0 ps).
+  A later run of the same commit may end with other figures.
 - The ECO stage's rejection of a round that worsens the worst slack has
-  not yet run: no round of R18, or of the trial on R17's database, was
-  worse than its input.
+  not yet run: no round of R18 to R21, or of the trial on R17's database,
+  was worse than its input.
 - R18's ECO round routed the whole block again after a pin without an
   access point (DRT-1231), as the stage's fallback does; that took about an
   hour of its run time.
@@ -269,6 +271,8 @@ Verilog, KLayout, Python 3, and Debian's `rumur` for `make model`.
 content of its inputs changes. A full `make signoff` took three hours and 46
 minutes in R18 with eight routing threads (about an hour of it in the ECO
 round's full reroute after DRT-1231), and `make handoff` another 37 minutes.
+On a faster 15-core machine R21's flow took an hour to the views, its
+sign-off 35 minutes beside another run, and the hand-off 11 minutes.
 
 ## Documents
 
