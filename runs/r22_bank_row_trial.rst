@@ -29,3 +29,10 @@ The clock report on ``10_eco`` passed every verdict: insertion 332.7 ps at
 SS (17.3 ps of room, against 35.5 ps in R21) and 231.2 ps at FF, skew 57.8
 and 31.8 ps, trunk 0.57 ps/um over 339.3 um, and clock slew at TT 39.2 ps
 at a flop, with every SRAM pin below it (R21: 58.6 ps at ``u_bank5``).
+The latest path at SS, to ``u_req_issue.treq_data[263]``, carries 31.1 ps of
+balance pads, against the specification's budget of none: a leaf padded on
+the tree stage's global routes became the latest sink once routed.
+
+R22 is not adopted. R21 passed every check with the floorplan of the
+releases before it, with 35.5 ps of insertion room, and R22 left 17.3 ps
+with a padded latest path.
