@@ -33,6 +33,16 @@ The latest path at SS, to ``u_req_issue.treq_data[263]``, carries 31.1 ps of
 balance pads, against the specification's budget of none: a leaf padded on
 the tree stage's global routes became the latest sink once routed.
 
+Sign-off
+--------
+
+``make signoff`` at b16987e gave SIGNOFF PASS with 28 checks (setup +17.1
+ps, hold +5.2 ps, clock pin slew 39.2 ps at TT, IR drop 1.91% as an
+estimate, power 72.48 mW as an estimate, wire 403,440 um), all six own
+checks passed, and ``signoff run --release`` passed 29 checks. The
+hand-off was not part of this record.
+
 R22 is not adopted. R21 passed every check with the floorplan of the
 releases before it, with 35.5 ps of insertion room, and R22 left 17.3 ps
-with a padded latest path.
+with a padded latest path, which the specification's clock tree section
+rules out.

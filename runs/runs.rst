@@ -28,7 +28,7 @@ R18  e725f1c  sign-off     +10.2  0.0     +1.7   0         0    16,066    SIGNOF
 R19  10d8a45  sign-off     +23.1  0.0     +4.7   0         0    16,042    FAIL on clocks alone: tck inverter slew 128 ps
 R20  cc24d7a  sign-off     +20.7  0.0     +5.2   0         0    16,043    clocks pass (50.2 ps); own SRAM clock slew 63.2 ps
 R21  b6e3d88  sign-off     +21.0  0.0     +5.3   0         0    16,043    SIGNOFF PASS, 28 checks; release 1.2
-R22  b16987e  trial        +17.1  0.0     +5.2   0         -    -         lower bank row upside down: SRAM slew 39.2 ps
+R22  b16987e  sign-off     +17.1  0.0     +5.2   0         0    16,072    PASS too; SRAM slew fixed, latest path padded
 ===  =======  ===========  =====  ======  =====  ========  ===  ========  ===========================================
 
 Areas are the synthesized cell area with the macros (R01) and the design

@@ -188,9 +188,11 @@ Not covered, and known:
   mark put on these nets in R21 does not lift them to M6 and M7, because
   global routing keeps a net into a clock pin on the signal layers. A trial
   with the lower row upside down (R22, commit b16987e, not adopted) moved
-  the pins to face rows and took the worst clock pin to 39.2 ps, but left
-  17.3 ps of insertion room at SS with 31.1 ps of balance pads on the latest
-  path (`runs/r22_bank_row_trial.rst`). The sign-off command's
+  the pins to face rows and took the worst clock pin to 39.2 ps; it also
+  gave SIGNOFF PASS and passed every own check, but left 17.3 ps of
+  insertion room at SS with 31.1 ps of balance pads on the latest path,
+  which the specification's clock tree section rules out
+  (`runs/r22_bank_row_trial.rst`). The sign-off command's
   clocks check does not count SRAM pins (9,977 of the 9,988 register clock
   pins), and the figure rests on the typical-only SRAM model, so it is an
   estimate.
